@@ -77,6 +77,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # constraints again with the tree built, since the port budgets count from the
 # clock arrival at the registers.
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_config.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
 export PROJECT_SDC = $(SDC_FILE)

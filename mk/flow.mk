@@ -93,15 +93,21 @@ $(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb,grt,global_route))
 $(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,route,detail_route))
 $(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,route,fillcell))
 
+# Extraction rules of sign-off's slow corner: the kit's, with 1.12 times the
+# capacitance
+ECO_RCX_RULES = $(FLOW_RESULTS)/objects/rcx_max_capacitance.rules
+$(ECO_RCX_RULES): $(FLOW_VARIABLES) scripts/scale_rcx_rules.py
+	$(call flow_settings,RCX_RULES) && python3 scripts/scale_rcx_rules.py --rules $$RCX_RULES --factor 1.12 --out $@
+
 # Timing ECO on the routed, filled layout
-$(FLOW_STAMPS)/5_4_eco: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_VARIABLES) FORCE
+$(FLOW_STAMPS)/5_4_eco: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(FLOW_VARIABLES) FORCE
 	@python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
 	  --catalogue $(FLOW_HOME)/scripts/variables.yaml --stage route \
-	  --files $(FLOW_RESULTS)/5_3_fillcell.odb $(PNR_ECO_SCRIPT) --out $@
+	  --files $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(PNR_ECO_SCRIPT) --out $@
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(abspath $(PNR_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=$@ > /dev/null
+	  ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_OUTPUT=$@ > /dev/null
 	@grep -E 'worst slack|tns' $(FLOW_RESULTS)/logs/5_4_eco.log
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
