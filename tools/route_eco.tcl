@@ -1,6 +1,7 @@
 # Timing repair on the routed layout, as an ECO: the fillers come out, the
 # repair rounds reroute and extract what they change, and the rows are
-# filled again.
+# filled again. Extraction uses the rules with sign-off's slow-corner
+# capacitance (ECO_RCX_RULES).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -14,12 +15,6 @@ report_tns
 set_opt_config -close_reachable 1
 
 remove_fillers
-# Sign-off extracts its slow corner with 11% more resistance and capacitance
-# than these rules give, which cost 0.37 ns on the first routed layout, most
-# of it on long wires behind weak drivers. The repair therefore sees late wire
-# delays 1.23 times longer (1.05 x 1.23 = 1.29) and keeps 0.1 ns in hand for
-# the heavier loads on the cells.
-set_timing_derate -late -net_delay 1.29
 
 # Sign-off's fast corner read up to 0.22 ns less hold than this extraction on
 # the first whole run, between the lanes' plain and gated registers, and its
@@ -27,11 +22,13 @@ set_timing_derate -late -net_delay 1.29
 # are repaired with margin.
 set_max_transition 0.75 [current_design]
 repair_routed_timing -setup_margin 0.1 -hold_margin 0.2 -all_gains \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(ECO_RCX_RULES) -exact]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Figures from a whole extraction, not the repair's working parasitics
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -14,10 +14,11 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null)
 
 # Settings of the layout flow that only this tool reads: the clock tree keeps
-# the registers' skew to 0.2 ns and their clock slew to 0.3 ns, with fanout 8
+# the registers' skew to 0.1 ns and their clock slew to 0.14 ns at the slow
+# corner (about 0.11 ns at the typical one), with fanout 8
 # at the leaves, and the small axi_clk tree waits for the core_clk tree, since
 # the two clocks are synchronous and data crosses between them.
-PNR_FLOW_SETTINGS = 'CTS_ARGS=-sink_clustering_size 8 -max_skew 0.2 -max_slew 0.3 -latency_for_inputs trees'
+PNR_FLOW_SETTINGS = 'CTS_ARGS=-sink_clustering_size 8 -max_skew 0.1 -max_slew 0.14 -latency_for_inputs trees'
 
 # Timing repair on the routed layout, a step of its own after the fill cells
 PNR_ECO_SCRIPT = tools/route_eco.tcl
