@@ -602,11 +602,21 @@ Clock tree
 Every clock net that drives a buffer, an inverter or a clock gate of the
 tree is a trunk. Trunks are routed on Metal4 and Metal5 at double width
 and double spacing. Leaves drive at most 8 sinks, since the fanout limit
-of 8 holds on clock nets too. Each SRAM's read clock has a buffer of its
-own beside the macro, fed from the net two levels above the leaves, so
-that it arrives about 0.4 ns ahead of the capture flops. The read
-clock-to-output leaves no room for skew against them, and the macro
-inputs have about 5 ns to spare. The limits, at each corner and mode, are:
+of 8 holds on clock nets too. The tree is built from buffers of size 4
+and up, because sizes 1 and 2 left clock slews of up to 0.32 ns at the
+slow corner.
+
+Two groups of sinks are tapped early on purpose. The read clock-to-output
+of an SRAM leaves no room for skew against its capture flops, so each
+read clock is tapped at the least early of three points that gives a
+lead of 0.15 ns over those flops: its own leaf, the net one level up, or
+a buffer of its own beside the macro, fed from the net two levels up.
+The macro inputs have about 5 ns to spare. The read select registers
+launch the read stage, the longest paths of the design, so each of their
+leaf buffers moves to the net two levels up where that net has room,
+until they lead the median lane register by 0.1 ns. Both offsets count
+in the skew limit. The limits, at each corner
+and mode, are:
 
 ==================================== ==========
 figure                               limit
