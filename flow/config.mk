@@ -38,6 +38,7 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export DIE_AREA = 0 0 3772.8 2358
 export CORE_AREA = 10.08 11.34 3762.72 2347.38
 export MAKE_TRACKS = $(LAYOUT_DIR)/tracks.tcl
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/layer_parasitics.tcl
 export FASTROUTE_TCL = $(LAYOUT_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS = $(LAYOUT_DIR)/pins.tcl
