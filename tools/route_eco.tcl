@@ -28,7 +28,7 @@ global_connect
 check_placement
 
 # Figures from a whole extraction, not the repair's working parasitics
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
