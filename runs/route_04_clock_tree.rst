@@ -66,9 +66,9 @@ stage gained; buffers of their own for the read select leaves, fed from
 nets three or four levels up (route_04g), came out late after routing;
 a larger ECO margin (route_04h) made the probe worse.
 
-What is not understood yet: the routed ECO reports its rounds ending
-near -0.06 to -0.09 ns on the same rules with which the probe reads
--0.43 to -0.59 ns. The ECO therefore stops repairing paths that the
+The routed ECO reported its rounds ending near -0.06 to -0.09 ns on the
+same rules with which the probe read -0.43 to -0.59 ns. The cause, the
+platform's via resistance, is in runs/route_05_via_resistance.rst. The ECO therefore stops repairing paths that the
 probe, and so far sign-off, find short. The read stage still misses by
 about 0.43 ns, the lane write stage into the window by 0.17 ns and the
 Q line by 0.13 ns on the probe of route_04e.

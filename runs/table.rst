@@ -31,4 +31,5 @@ route_04e select taps   full, 189k   3772.8x2358 routed     -0.05     -0.11     
 route_04f latency asks  full, 189k   3772.8x2358 routed     -0.25     -11.57    probe -0.49, rejected
 route_04g select bufs   full, 189k   3772.8x2358 routed     -0.03     -0.03     probe -0.74, rejected
 route_04h ECO margin    full, 189k   3772.8x2358 routed     -0.06     -0.14     probe -0.59, rejected
+route_05 via resistance full, 189k   3772.8x2358 routed     -0.09     -0.70     probe -0.09, skew 0.690
 ======================= ============ =========== ========== ========= ========= ==================================
