@@ -420,10 +420,24 @@ def restart():
     f = stream(sc, Transmitter(T3, 3106, 0.42, tag=60), 2136, 9)
     sc.read_applied(2200, T3)
     sc.read(2240, ADDRESS_STATUS, 1)
-    sc.stop(2136 + 48 * 8 + 20)
+
+    # A stream of six positions cut by a restart on the cadence decides
+    # nothing. After f[2], the last target decided, the sixteen positions up
+    # to h[3] leave without a result, and h[3] takes the sequence number of
+    # f[2] again. It must still leave with zero data and dec_fail.
+    sc.mark(2560, 7)
+    stream(sc, Transmitter(T3, 3107, 0.42, tag=7), 2568, 6)
+    h = stream(sc, Transmitter(T3, 3108, 0.42, tag=17), 2856, 6)
+    stream(sc, Transmitter(T3, 3109, 0.42, tag=27), 3144, 1)
+    sc.stop(3144 + 20)
 
     sc.run()
-    expect_decoded(sc, a[:3] + b[:4] + c[:4] + d[:4] + f[:4])
+    expect_decoded(sc, a[:3] + b[:4] + c[:4] + d[:4] + f[:3])
+    last = sc.output_of(f[2]).entry.number
+    wrapped = sc.output_of(h[3]).entry.number
+    between = [o for o in sc.block.outputs if last < o.entry.number <= wrapped]
+    if wrapped - last != 16 or len(between) != 16 or any(o.decided for o in between):
+        raise CaseError("restart: f[2] is not the last result before its sequence number comes round")
     return sc
 
 

@@ -939,8 +939,10 @@ module pujili_ldpc_tb;
     $display("errors: %0d output, %0d AXI, %0d stream", output_errors, axi_errors, stream_errors);
     if (errors == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   end
 
