@@ -27,9 +27,9 @@ route_03 frozen RTL     full, 189k   3772.8x2358 routed     -0.10     -0.82     
 route_04a tree cells    full, 189k   3772.8x2358 routed     +0.02     0.00      skew 0.604, typical slew 0.100
 route_04b tree 0.1 ns   full, 189k   3772.8x2358 routed     -0.01     -0.02     probe -0.55, skew 0.605
 route_04c SRAM taps     full, 189k   3772.8x2358 routed     -0.08     -0.62     probe -0.54, skew 0.531
-route_04e select taps   full, 189k   3772.8x2358 routed     -0.05     -0.11     probe -0.43, skew 0.547, kept
+route_04e select taps   full, 189k   3772.8x2358 routed     -0.05     -0.11     probe -0.43, sign-off -0.448, kept
 route_04f latency asks  full, 189k   3772.8x2358 routed     -0.25     -11.57    probe -0.49, rejected
 route_04g select bufs   full, 189k   3772.8x2358 routed     -0.03     -0.03     probe -0.74, rejected
 route_04h ECO margin    full, 189k   3772.8x2358 routed     -0.06     -0.14     probe -0.59, rejected
-route_05 via resistance full, 189k   3772.8x2358 routed     -0.09     -0.70     probe -0.09, skew 0.690
+route_05 via resistance full, 189k   3772.8x2358 routed     -0.09     -0.70     sign-off -0.107, skew 0.690
 ======================= ============ =========== ========== ========= ========= ==================================
