@@ -45,6 +45,18 @@ clock skew over the registers, slow corner 0.416 ns     0.545 ns
 worst clock slew at a sink, typical corner 0.142 ns     0.143 ns
 ========================================== ============ ============
 
+A sign-off run of the timing checks alone on this layout (parasitics,
+slack, electrical, clocks, corners) agreed with the probe:
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.10674 ns (at least 0),
+           u_engine.u_message_ring.g_sram[1].u_sram.u_macro/B_DOUT[1] to
+           u_engine.u_message_ring.g_sram[1].read_data_q[1]$_DFF_P_/D;
+           19 of 58347 endpoints miss, by 1.062 ns in all
+
 The remaining setup misses are the read data of message SRAM 1 (lead of
 its read clock too small after routing) and three read select paths.
 
