@@ -50,12 +50,16 @@ slack, electrical, clocks, corners) agreed with the probe:
 
 ::
 
+   PASS  parasitics   3 of 3 items passed
    PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  clocks       16 of 16 items passed
    OPEN  slack        38 of 39 items passed
            fail setup/func/slow_1p08V_125C: -0.10674 ns (at least 0),
            u_engine.u_message_ring.g_sram[1].u_sram.u_macro/B_DOUT[1] to
            u_engine.u_message_ring.g_sram[1].read_data_q[1]$_DFF_P_/D;
            19 of 58347 endpoints miss, by 1.062 ns in all
+   figures: period_ns=6.43 setup_slack_ns=-0.10674 hold_slack_ns=0.092964
 
 The remaining setup misses are the read data of message SRAM 1 (lead of
 its read clock too small after routing) and three read select paths.
