@@ -49,12 +49,12 @@ R9   high     The three loop stages have about 3.9 ns     Stage contents fixed, 
               skew and uncertainty, not 4.9 ns.           floorplan.
 R10  medium   Rotated wall SRAMs have Metal4 stripes      TopMetal1 straps with stacked vias down to   grid, macro and routing checks
               parallel to Metal5, so Metal5 straps cannot the stripes; signals cross on Metal5 between of the sign-off run
-              reach them.                                 the stripes.                                 (runs/route_03_signoff.rst)
+              reach them.                                 the stripes.                                 (runs/route_04_signoff.rst)
 R11  medium   166 north pins need more than 150 um, and   A gap of at least 200 um, pins on Metal2 and floorplan check
               clock pins on Metal2 break the trunk rule.  Metal4, clock pins on Metal4 at double       (scripts/check_floorplan.py),
                                                           width.                                       trunk report, both in the
                                                                                                        sign-off run
-                                                                                                       (runs/route_03_signoff.rst)
+                                                                                                       (runs/route_04_signoff.rst)
 R12  low      If E = 3 synthesizes far above 105,000      No change. E follows the rule, and a lower E first synthesis record
               cells, the sizing rule picks E = 2 and      keeps the throughput goal as a listed miss.
               throughput drops to 311 Mb/s.
