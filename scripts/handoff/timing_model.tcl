@@ -1,0 +1,30 @@
+# Liberty model of the routed block at one corner, and the clock arrivals that
+# the port budgets count from
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DATABASE)
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set corner $::env(CORNER)
+if { $::env(MODEL) ne "" } {
+  write_timing_model -library_name pujili_ldpc_$corner -cell_name pujili_ldpc $::env(MODEL)
+  exec sed -i "s|^  comment : \"\";|  comment : \"written by scripts/handoff/timing_model.tcl, $corner corner, [file tail $::env(SDC)]\";|" $::env(MODEL)
+}
+
+# Mean arrival and reference register of each clock, in ns
+set arrivals [open $::env(ARRIVALS) w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set words [at_mean_arrival $name]
+  set reference [get_full_name [lindex $words [expr { [lsearch $words -reference_pin] + 1 }]]]
+  set mean [mean_clock_arrival $name]
+  puts $arrivals "$name $mean $reference"
+  puts "clock $name: mean arrival [format %.3f $mean] ns, reference pin $reference"
+}
+close $arrivals
