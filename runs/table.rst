@@ -1,35 +1,95 @@
 Layout runs
 ===========
 
-Setup slack is at the slow corner (1.08 V, 125 C) with the late derate of
-1.12, the net derate of 5% and 0.19 ns of uncertainty. Placed runs use ideal
-clocks and estimated wires; routed runs give the flow's own figure on its
-extraction, and sign-off's where it was run. A probe figure extracts the
-final layout at sign-off's slow-corner capacitance
-(runs/route_04_clock_tree.rst). Utilization counts cells and SRAMs over
-the core.
+Every layout run that decided something has a row here, in the order the
+runs were made. Its record in runs/ gives the paths, the diagnosis and the
+fix that followed.
 
-======================= ============ =========== ========== ========= ========= ==================================
-run                     netlist      outline um  stage      WNS ns    TNS ns    utilization, notes
-======================= ============ =========== ========== ========= ========= ==================================
-place_01 grid           stand-in     3648x2280   floorplan  n/a       n/a       grid failed (PDN-0179), then clean
-place_02 SRAM pins      engine only  3648x2280   placed     -1.784    -5524.8   SRAM read -0.999
-place_02 strips         engine only  3648x2280   placed     -1.542    -5384.3   SRAM read -0.377
-place_02 capture        engine only  3648x2280   placed     -1.55     -5795.8   SRAM read -0.011
-place_03 first full     full, 200k   3648x2280   placed     -1.47     -2194.1   66%, scan_in and ports dominate
-place_04 outline        full, 208k   3840x2400   placed     -1.59     -5053.7   60%
-place_04 port flops     full, 208k   3840x2400   placed     -1.570    -6536.1   58%, kept
-place_04 fabric box     full, 208k   3840x2400   placed     -3.89     -34919.5  rejected
-place_05 derate         full, 181k   3840x2400   placed     -0.378    -2.6      54%, core_clk -0.182
-route_01 first pass     full, 181k   3840x2400   routed     -0.37     -19.7     55%; sign-off -0.738, 0 DRC
-route_02 first sign-off full, 189k   3840x2400   routed     n/a       n/a       sign-off -0.642, hold -0.147
-route_03 frozen RTL     full, 189k   3772.8x2358 routed     -0.10     -0.82     62%; sign-off -0.445, hold met
-route_04a tree cells    full, 189k   3772.8x2358 routed     +0.02     0.00      skew 0.604, typical slew 0.100
-route_04b tree 0.1 ns   full, 189k   3772.8x2358 routed     -0.01     -0.02     probe -0.55, skew 0.605
-route_04c SRAM taps     full, 189k   3772.8x2358 routed     -0.08     -0.62     probe -0.54, skew 0.531
-route_04e select taps   full, 189k   3772.8x2358 routed     -0.05     -0.11     probe -0.43, sign-off -0.448, kept
-route_04f latency asks  full, 189k   3772.8x2358 routed     -0.25     -11.57    probe -0.49, rejected
-route_04g select bufs   full, 189k   3772.8x2358 routed     -0.03     -0.03     probe -0.74, rejected
-route_04h ECO margin    full, 189k   3772.8x2358 routed     -0.06     -0.14     probe -0.59, rejected
-route_05 via resistance full, 189k   3772.8x2358 routed     -0.09     -0.70     sign-off -0.107, skew 0.690
-======================= ============ =========== ========== ========= ========= ==================================
+Setup slack is at the slow corner (1.08 V, 125 C) with the late derate of
+1.12, the net derate of 5% and 0.19 ns of uncertainty. We keep three
+sources of timing in columns of their own, because they read the same
+layout differently.
+
+flow
+    The flow's own timing report. Placed runs use ideal clocks and
+    estimated wires, routed runs the flow's extraction. Before route_05
+    that extraction gave every via 2 ohms, and routed setup read well
+    above sign-off's.
+
+probe
+    The final layout extracted with the kit's rules at 1.12 times the
+    capacitance, as sign-off extracts its slow corner, and timed with the
+    functional constraints (see the record "Clock tree and routed ECO
+    after the first whole run").
+
+sign-off
+    The slack check of the sign-off command, either in a whole run or in
+    a run of its timing checks alone. Hold slack is read only here and is
+    the worst over every mode and corner.
+
+Global-route overflow is the router's total in tracks against the adjusted
+capacities. The DRC count is either the detailed router's own (router) or
+that of sign-off's drc check on the main rules (sign-off). Utilization
+counts cells and SRAMs over the core.
+
+Two abbreviations stand in for a figure. n/a means the run did not reach
+the step that gives it (routing, the probe or sign-off timing). n/r (not
+recorded) means the step ran but its record gives no figure.
+
+Timing
+------
+
+======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
+run                     netlist     outline um  stage     setup   setup    setup   setup    setup    setup    hold
+                                                          WNS ns  TNS ns   WNS ns  TNS ns   WNS ns   TNS ns   WNS ns
+                                                          flow    flow     probe   probe    sign-off sign-off sign-off
+======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
+place_01 grid           stand-in    3648x2280   floorplan n/a     n/a      n/a     n/a      n/a      n/a      n/a
+place_02 SRAM pins      engine only 3648x2280   placed    -1.784  -5524.8  n/a     n/a      n/a      n/a      n/a
+place_02 strips         engine only 3648x2280   placed    -1.542  -5384.3  n/a     n/a      n/a      n/a      n/a
+place_02 capture        engine only 3648x2280   placed    -1.55   -5795.8  n/a     n/a      n/a      n/a      n/a
+place_03 first full     full, 200k  3648x2280   placed    -1.47   -2194.1  n/a     n/a      n/a      n/a      n/a
+place_04 outline        full, 208k  3840x2400   placed    -1.59   -5053.7  n/a     n/a      n/a      n/a      n/a
+place_04 port flops     full, 208k  3840x2400   placed    -1.570  -6536.1  n/a     n/a      n/a      n/a      n/a
+place_04 fabric box     full, 208k  3840x2400   placed    -3.89   -34919.5 n/a     n/a      n/a      n/a      n/a
+place_05 derate         full, 181k  3840x2400   placed    -0.378  -2.6     n/a     n/a      n/a      n/a      n/a
+route_01 first pass     full, 181k  3840x2400   GDS       -0.37   -19.7    n/a     n/a      -0.738   -194.9   met
+route_02 first sign-off full, 189k  3840x2400   GDS       n/r     n/r      n/a     n/a      -0.642   -285.6   -0.147
+route_03 frozen RTL     full, 189k  3772.8x2358 GDS       -0.10   -0.82    n/a     n/a      -0.445   n/r      +0.082
+route_04a tree cells    full, 189k  3772.8x2358 GDS       +0.02   0.00     n/a     n/a      n/a      n/a      n/a
+route_04b tree 0.1 ns   full, 189k  3772.8x2358 GDS       -0.01   -0.02    -0.55   -141.2   n/a      n/a      n/a
+route_04c SRAM taps     full, 189k  3772.8x2358 GDS       -0.08   -0.62    -0.54   -103.7   n/a      n/a      n/a
+route_04e select taps   full, 189k  3772.8x2358 GDS       -0.05   -0.11    -0.43   -66.4    -0.448   -57.1    +0.060
+route_04f latency asks  full, 189k  3772.8x2358 GDS       -0.25   -11.57   -0.49   -73.9    n/a      n/a      n/a
+route_04g select bufs   full, 189k  3772.8x2358 GDS       -0.03   -0.03    -0.74   -138.7   n/a      n/a      n/a
+route_04h ECO margin    full, 189k  3772.8x2358 GDS       -0.06   -0.14    -0.59   -143.4   n/a      n/a      n/a
+route_05 via resistance full, 189k  3772.8x2358 routed    -0.086  n/r      -0.09   -0.70    -0.107   -1.062   +0.093
+======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
+
+Routing and area
+----------------
+
+======================= ========= ============ =========== ===================================================
+run                     overflow  DRC count    utilization notes
+======================= ========= ============ =========== ===================================================
+place_01 grid           n/a       n/a          n/r         grid failed (PDN-0179), then every shape connected
+place_02 SRAM pins      n/a       n/a          n/r         SRAM read -0.999 ns
+place_02 strips         n/a       n/a          n/r         SRAM read -0.377 ns
+place_02 capture        n/a       n/a          n/r         SRAM read -0.011 ns
+place_03 first full     n/a       n/a          66%         scan_in and ports dominate
+place_04 outline        n/a       n/a          60%         outline and netlist changed together
+place_04 port flops     n/a       n/a          58%         kept
+place_04 fabric box     n/a       n/a          n/r         rejected
+place_05 derate         n/a       n/a          54%         worst between registers -0.182 ns
+route_01 first pass     357       0 router     55%         sign-off timing checks alone, 39 slew misses
+route_02 first sign-off n/r       n/r          n/r         whole run, stopped by memory before drc
+route_03 frozen RTL     n/r       0 sign-off   62.3%       whole run, skew 0.698 ns over all sinks
+route_04a tree cells    n/r       n/r          n/r         skew 0.604 ns, typical slew 0.100 ns
+route_04b tree 0.1 ns   n/r       n/r          n/r         skew 0.605 ns
+route_04c SRAM taps     n/r       n/r          n/r         skew 0.531 ns
+route_04e select taps   n/r       0 sign-off   63.2%       kept, sign-off, DRC and area from whole run d404b16
+route_04f latency asks  n/r       n/r          n/r         rejected
+route_04g select bufs   n/r       n/r          n/r         rejected
+route_04h ECO margin    n/r       n/r          n/r         rejected
+route_05 via resistance n/r       n/r          n/r         sign-off timing checks alone, skew 0.690 ns
+======================= ========= ============ =========== ===================================================
