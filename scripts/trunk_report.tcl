@@ -1,7 +1,4 @@
-# Clock trunks of the routed layout: layer and width of every wire segment
-
-set trunk_layers [expr {[info exists ::env(TRUNK_LAYERS)] ? $::env(TRUNK_LAYERS) : "Metal4 Metal5"}]
-set width_factor [expr {[info exists ::env(TRUNK_WIDTH_FACTOR)] ? $::env(TRUNK_WIDTH_FACTOR) : 2}]
+# Clock trunk nets of the routed layout, for scripts/trunk_segments.py
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -20,18 +17,6 @@ if {[catch {read_def $::env(DEF)} message]} {
 }
 read_sdc $::env(SDC)
 if {![llength [all_clocks]]} { fail "no clock in $::env(SDC)" }
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set micron [expr {double([$block getDefUnits])}]
-
-# Trunk width of each trunk layer
-set trunk_width {}
-foreach name $trunk_layers {
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL"} { fail "no layer $name in the technology" }
-  dict set trunk_width $name [expr {$width_factor * [$layer getWidth]}]
-}
 
 # Trunk nets: clock nets with a buffer, inverter, gate or mux among their
 # loads. Nets that reach registers and macros alone are leaves.
@@ -60,7 +45,7 @@ foreach clock [all_clocks] {
         incr clock_loads $clocked
       }
       if {$clock_loads} {
-        dict set trunks [get_full_name $net] [list [get_name $clock] $name $clock_loads]
+        dict set trunks [get_full_name $net] [list [get_name $clock] $name $clock_loads $net]
       }
     }
     set front $next
@@ -68,67 +53,16 @@ foreach clock [all_clocks] {
 }
 if {![dict size $trunks]} { fail "no clock trunk found" }
 
-# Wire segments from the routed shapes, vias and patches left out. The short
-# Metal2 and Metal3 pieces at the cell pins count as segments off the trunk
-# layers as well.
-set shape [odb::dbShape]
-set segment_count 0
-set flagged {}
-set unrouted {}
-set by_layer {}
-puts "Clock trunks of $::env(DEF)"
-puts [format "trunk layers %s at %s times the default width (%s um)" $trunk_layers $width_factor \
-  [join [lmap {name width} $trunk_width { format "%s %.2f" $name [expr {$width / $micron}] }] ", "]]
-puts ""
-puts [format "  %-15s %8s %9s  %-31s  %s" layer "width um" "length um" "rectangle um" flag]
+# Trunk nets for the segment check, named as in the layout
+set dump [open $::env(TRUNK_NETS) w]
+set counts {}
 dict for {name entry} $trunks {
-  lassign $entry clock_name driver clock_loads
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    lappend unrouted $name
-    puts "\nnet $name ($clock_name, driver $driver, drives $clock_loads clock cell(s)): no routed wire"
-    continue
-  }
-  puts "\nnet $name ($clock_name, driver $driver, drives $clock_loads clock cell(s))"
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [$shapes isPatch]} continue
-    set layer [[$shape getTechLayer] getName]
-    set dx [expr {[$shape xMax] - [$shape xMin]}]
-    set dy [expr {[$shape yMax] - [$shape yMin]}]
-    set width [expr {min($dx, $dy)}]
-    set length [expr {max($dx, $dy)}]
-    set flag ""
-    if {![dict exists $trunk_width $layer]} {
-      set flag "off layer"
-    } elseif {$width < [dict get $trunk_width $layer]} {
-      set flag "single width"
-    }
-    if {$flag ne ""} { dict incr flagged $flag }
-    incr segment_count
-    set key "$layer [format %.2f [expr {$width / $micron}]]"
-    if {![dict exists $by_layer $key]} { dict set by_layer $key {0 0} }
-    lassign [dict get $by_layer $key] count total
-    dict set by_layer $key [list [incr count] [expr {$total + $length / $micron}]]
-    puts [format "  %-15s %8.2f %9.2f  (%.2f %.2f) (%.2f %.2f)  %s" $layer [expr {$width / $micron}] \
-      [expr {$length / $micron}] [expr {[$shape xMin] / $micron}] [expr {[$shape yMin] / $micron}] \
-      [expr {[$shape xMax] / $micron}] [expr {[$shape yMax] / $micron}] $flag]
-  }
+  lassign $entry clock_name driver clock_loads sta_net
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL"} { fail "trunk net $name not in the layout" }
+  puts $dump [join [list [$net getName] $clock_name $driver $clock_loads] "\t"]
+  dict incr counts $clock_name
 }
-
-puts "\n== Summary"
-puts "trunk nets: [dict size $trunks], without routed wire: [llength $unrouted]"
-puts "trunk segments: $segment_count"
-puts [format "%-10s %9s %9s %10s" layer "width um" segments "length um"]
-foreach key [lsort [dict keys $by_layer]] {
-  puts [format "%-10s %9s %9d %10.1f" {*}$key {*}[dict get $by_layer $key]]
-}
-dict for {flag count} $flagged {
-  puts "$flag: $count"
-}
-puts "trunk segments off [join $trunk_layers /] or at single width: [tcl::mathop::+ 0 {*}[dict values $flagged]]"
-
-# A layout without clock wires is not routed: nothing can be reported
-if {$segment_count == 0} { fail "no routed trunk segment" }
+close $dump
+puts "trunk nets: [dict size $trunks] ([join [lmap {clock count} $counts { format "%s %d" $clock $count }] ", "])"
 exit 0
