@@ -45,18 +45,60 @@ endef
 clock-tree-report:
 	$(call layout_report,$@,scripts/clock_tree_report.tcl)
 
-eol-timing:
-	$(call layout_report,$@,scripts/eol_timing.tcl)
+# End-of-life timing reads sign-off's extraction of each corner where sign-off
+# wrote it after the layout, and the flow's otherwise. The report opens with
+# the parasitics that each session read.
+EOL_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 
-# The trunks depend on the layout alone, so one run in the functional mode does
+eol-timing:
+	@mkdir -p $(LAYOUT_REPORTS)/$@
+	@$(layout_settings) && failed=0 \
+	  && head=$(LAYOUT_REPORTS)/$@/parasitics.txt && body=$(LAYOUT_REPORTS)/$@/sessions.txt \
+	  && : > $$head && : > $$body \
+	  && for mode in $(LAYOUT_MODES); do for corner in $(LAYOUT_CORNERS); do \
+	    log=$(LAYOUT_REPORTS)/$@/$$mode-$$corner.log; \
+	    case $$corner in \
+	      slow) export SIGNOFF_SPEF=$(EOL_PARASITICS)/slow_1p08V_125C.spef;; \
+	      fast) export SIGNOFF_SPEF=$(EOL_PARASITICS)/fast_1p32V_m40C.spef;; \
+	      *) export SIGNOFF_SPEF=;; \
+	    esac; \
+	    $(call layout_session,scripts/eol_timing.tcl,$$mode,$$corner,$(LAYOUT_DEF),$(LAYOUT_SPEF),constraints/pujili_ldpc_$$mode.sdc,$$log); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && ! grep -q '^PASS: ' $$log; then \
+	      echo "FAIL: $$mode $$corner: no verdict" >> $$log; status=1; fi; \
+	    if [ $$status -ne 0 ] && ! grep -q '^FAIL: ' $$log; then \
+	      echo "FAIL: $$mode $$corner: ended with exit status $$status and no verdict" >> $$log; fi; \
+	    echo "$$mode $$corner $$(grep -m 1 '^parasitics: ' $$log || echo 'parasitics: none read')" >> $$head; \
+	    $(call layout_excerpt,$$log) >> $$body; \
+	    echo "exit status $$status" >> $$body; \
+	    echo "$@ $$mode $$corner: exit status $$status"; \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	    [ $$status -eq 0 ] || failed=1; \
+	  done; done; \
+	  { echo "End-of-life timing of $(LAYOUT_DEF)"; cat $$head; echo; cat $$body; } > $(LAYOUT_REPORTS)/$@.rpt; \
+	  cat $$head; \
+	  [ $$failed -eq 0 ] || { echo "$@ failed, see $(LAYOUT_REPORTS)/$@.rpt"; exit 1; }
+
+# The trunks depend on the layout alone, so one run in the functional mode does.
+# The session names the trunk nets, and scripts/trunk_segments.py checks their
+# wires in the DEF.
+# $(call trunk_run,DEF,DIR,LOG)
+trunk_run = rm -f $(2)/trunk_nets.txt; export TRUNK_NETS=$(2)/trunk_nets.txt; \
+	$(call layout_session,scripts/trunk_report.tcl,func,slow,$(1),,constraints/pujili_ldpc_func.sdc,$(3)); \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  timeout $(LAYOUT_TIMEOUT) python3 scripts/trunk_segments.py --def $(1) --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	    --nets $(2)/trunk_nets.txt >> $(3) 2>&1; \
+	  status=$$?; \
+	fi
+
 trunk-report:
 	@mkdir -p $(LAYOUT_REPORTS)/$@
 	@$(layout_settings) \
-	  && $(call layout_session,scripts/trunk_report.tcl,func,slow,$(LAYOUT_DEF),,constraints/pujili_ldpc_func.sdc,$(LAYOUT_REPORTS)/$@/func-slow.log); \
-	  status=$$?; \
+	  && $(call trunk_run,$(LAYOUT_DEF),$(LAYOUT_REPORTS)/$@,$(LAYOUT_REPORTS)/$@/func-slow.log); \
 	  $(call layout_excerpt,$(LAYOUT_REPORTS)/$@/func-slow.log) > $(LAYOUT_REPORTS)/$@.rpt; \
 	  echo "exit status $$status" >> $(LAYOUT_REPORTS)/$@.rpt; \
-	  grep -E '^(trunk |FAIL)' $(LAYOUT_REPORTS)/$@.rpt; \
+	  grep -E '^(trunk |PASS|FAIL)' $(LAYOUT_REPORTS)/$@.rpt; \
 	  exit $$status
 
 # Every report must fail on a layout or constraints with a fault in them
@@ -74,12 +116,50 @@ define layout_must_fail
 	  fi
 endef
 
+# $(call trunk_must_fail,NAME,DEF,PATTERNS): every pattern of the file must be in the log
+define trunk_must_fail
+	@$(layout_settings) && mkdir -p $(LAYOUT_TEST)/$(1) \
+	  && $(call trunk_run,$(2),$(LAYOUT_TEST)/$(1),$(LAYOUT_TEST)/$(1).log); \
+	  missing=0; \
+	  while read -r pattern; do \
+	    grep -qE -- "$$pattern" $(LAYOUT_TEST)/$(1).log || { echo "$(1): no '$$pattern' in $(LAYOUT_TEST)/$(1).log"; missing=1; }; \
+	  done < $(3); \
+	  if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then \
+	    echo "$(1): failed as it must (exit status $$status)"; grep -E '^FAIL' $(LAYOUT_TEST)/$(1).log | head -3; \
+	  else \
+	    echo "$(1): exit status $$status"; exit 1; \
+	  fi
+endef
+
 test-layout-reports:
 	@mkdir -p $(LAYOUT_TEST)
 	python3 tests/layout_reports/bad_layout.py weak-root $(LAYOUT_DEF) $(LAYOUT_TEST)/weak_root.def
 	python3 tests/layout_reports/bad_layout.py unrouted $(LAYOUT_DEF) $(LAYOUT_TEST)/unrouted.def
 	python3 tests/layout_reports/bad_layout.py period constraints/pujili_ldpc_func.sdc $(LAYOUT_TEST)/period.sdc
 	$(call layout_must_fail,clock-tree-report,scripts/clock_tree_report.tcl,$(LAYOUT_TEST)/weak_root.def,$(LAYOUT_SPEF),constraints/pujili_ldpc_func.sdc,^FAIL: core_clk: .* slew over)
-	$(call layout_must_fail,trunk-report,scripts/trunk_report.tcl,$(LAYOUT_TEST)/unrouted.def,,constraints/pujili_ldpc_func.sdc,^FAIL: no routed trunk segment)
+	@$(layout_settings) && mkdir -p $(LAYOUT_TEST)/trunks \
+	  && $(call trunk_run,$(LAYOUT_DEF),$(LAYOUT_TEST)/trunks,$(LAYOUT_TEST)/trunks/good.log); \
+	  grep -E '^(trunk |PASS|FAIL)' $(LAYOUT_TEST)/trunks/good.log; \
+	  python3 tests/layout_reports/bad_trunks.py $(LAYOUT_TEST)/trunks/good.log $(LAYOUT_DEF) \
+	    $(LAYOUT_TEST)/trunk_faults.def $(LAYOUT_TEST)/trunks/faults.expect
+	$(call trunk_must_fail,trunk-report-faults,$(LAYOUT_TEST)/trunk_faults.def,$(LAYOUT_TEST)/trunks/faults.expect)
+	@echo '^FAIL: no routed trunk segment' > $(LAYOUT_TEST)/trunks/unrouted.expect
+	$(call trunk_must_fail,trunk-report-unrouted,$(LAYOUT_TEST)/unrouted.def,$(LAYOUT_TEST)/trunks/unrouted.expect)
+	printf 'VERSION 5.8 ;\nDESIGN pujili_ldpc ;\nUNITS DISTANCE MICRONS 1000 ;\nNETS 1 ;\n    - clk + USE CLOCK\n      + ROUTED Metal4 ( 0 0 ) ( 0 10000 ) Via9 ;\nEND NETS\nEND DESIGN\n' > $(LAYOUT_TEST)/trunks/unparsed.def
+	printf 'clk\tcore_clk\tclk\t1\n' > $(LAYOUT_TEST)/trunks/unparsed.txt
+	@$(layout_settings) && log=$(LAYOUT_TEST)/trunk-report-unparsed.log; \
+	  python3 scripts/trunk_segments.py --def $(LAYOUT_TEST)/trunks/unparsed.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	    --nets $(LAYOUT_TEST)/trunks/unparsed.txt > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL: trunk report not made: .* Via9 not read' $$log; then \
+	    echo "trunk-report-unparsed: failed as it must (exit status $$status)"; grep '^FAIL' $$log; \
+	  else \
+	    echo "trunk-report-unparsed: exit status $$status, no verdict on the unread via in $$log"; exit 1; \
+	  fi
 	$(call layout_must_fail,eol-timing,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_SPEF),$(LAYOUT_TEST)/period.sdc,^FAIL: core_clk: [0-9]+ setup violation)
+	sed -e 's/^set_timing_derate -late -cell_delay .*/set_timing_derate -late -cell_delay 1.05/' constraints/pujili_ldpc_func.sdc > $(LAYOUT_TEST)/fresh.sdc
+	$(call layout_must_fail,eol-timing-fresh,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_SPEF),$(LAYOUT_TEST)/fresh.sdc,^FAIL: late cell derate 1.050 is below)
+	$(call layout_must_fail,eol-timing-no-spef,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_TEST)/missing.spef,constraints/pujili_ldpc_func.sdc,^FAIL: no parasitics)
+	printf '*SPEF "ieee 1481-1999"\n*DESIGN "pujili_ldpc"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER []\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n*D_NET core_clk 0.001\n*CONN\n*P core_clk I\n*CAP\n1 core_clk 0.001\n*END\n' > $(LAYOUT_TEST)/one_net.spef
+	$(call layout_must_fail,eol-timing-one-net,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_TEST)/one_net.spef,constraints/pujili_ldpc_func.sdc,^FAIL: .* without parasitics)
 	@rm -f $(LAYOUT_TEST)/*.def
