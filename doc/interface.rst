@@ -27,7 +27,11 @@ port              width meaning
 ``llr_tag``       6     with ``llr_start``: the position's label
 ================= ===== ====================================================
 
-There is no ready signal. While the core is in reset, beats are ignored.
+There is no ready signal, so a beat is never refused. Positions that do
+not fit the stream (off its cadence, not well formed, or with no stream)
+are discarded and counted, as the specification describes. While the core
+is in reset, and in the first two ``core_clk`` edges after it, beats are
+ignored (specification, Resets).
 
 Decoded output (east edge, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -44,7 +48,10 @@ port              width meaning
 
 All ``dec_*`` outputs are 0 while ``dec_valid`` is low. The first beat
 of a position is taken at the edge ``L = 296`` cycles after the edge
-that took its last LLR beat.
+that took its last LLR beat. Once its first beat is out, a position is
+always sent as nine consecutive beats, whatever the LLR input does. Only
+``core_rst_n`` cuts it: its assertion sets every ``dec_*`` output to 0
+at once.
 
 AXI4-Lite slave (north edge, ``axi_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,12 +113,32 @@ the address, and presents ``s_axi_rdata`` with ``s_axi_rvalid`` from the
 next cycle until ``s_axi_rready``.
 
 A read and a write applied on the same edge are independent. The read
-returns the value from before the write.
+returns the value from before the write, and a read taken at any later
+edge returns the new value. Apart from that, reads and writes are not
+ordered against each other.
+
+Both ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the edge that takes
+``s_axi_bready`` or ``s_axi_rready``, and the ready signals of that
+channel rise in the following cycle. The slave therefore takes at most
+one write and one read every two ``axi_clk`` cycles. ``s_axi_rdata``
+keeps the last value read while ``s_axi_rvalid`` is low (0 after
+``axi_rst_n``).
 
 Every response is OKAY (``2'b00``). Addresses are byte addresses, and
 bits 1:0 are ignored. An address with no register reads 0 and ignores
 writes. While either reset is asserted or its synchronizer has not yet
 released, the three ready signals are low.
+
+The two resets act on transfers as follows:
+
+- ``core_rst_n`` alone leaves the AXI slave as it is, apart from the
+  ready signals. A lone address or data phase that was taken before stays
+  held and completes its write once the readies return, and a response
+  that is already waiting stays until the master takes it.
+- ``axi_rst_n`` drops every held phase and waiting response at once:
+  ``s_axi_bvalid``, ``s_axi_rvalid`` and ``s_axi_rdata`` go to 0. The
+  registers return to their defaults in any case, so of a write that was
+  applied before, only a counter clear that has already happened remains.
 
 Registers
 ---------
@@ -157,6 +184,17 @@ effect. It reads back as the pending flag. ``JOIN`` (bit 1): an ordinary
 read-write bit, read by the core when a restart position enters the
 window. ``CLEAR`` (bit 2): writing 1 clears every counter; it reads 0.
 
+All three bits sit in byte 0, so a ``CONTROL`` write with
+``s_axi_wstrb[0]`` low does nothing. A write with ``s_axi_wstrb[0]`` high always writes
+``JOIN`` from bit 1, so a write that sets ``COMMIT`` or ``CLEAR`` must
+carry the wanted ``JOIN`` too. ``COMMIT`` and ``CLEAR`` may be set in one
+write, and both act.
+
+A ``CLEAR`` write taken at edge ``w`` clears every event counted at ``w``
+or earlier (see Counters), and counting goes on from the next
+``core_clk`` edge. The clear itself happens at that next ``core_clk``
+edge, so an ``axi_rst_n`` assertion before it can cancel the clear.
+
 Any write to ``OFFSET`` or ``SHIFT_*`` (with any strobe bit set) clears
 the pending flag. Where that write and the core's copy meet on one edge,
 the copy takes the values from before the write. A ``COMMIT`` write on
@@ -169,6 +207,18 @@ STATUS
 restart position, until ``core_rst_n`` or a malformed restart that ended
 the stream). ``COMMIT_PENDING`` repeats ``CONTROL.COMMIT``.
 
+A restart position that ends the old stream at a cadence point (the
+specification, Restart) leaves ``IN_STREAM`` at 1 while it is still being
+received. ``IN_STREAM`` falls only when an ``llr_start`` beat cuts that
+position short. A restart position that stops arriving keeps ``IN_STREAM``
+at 1 although the core has no stream, until the next ``llr_start`` beat.
+
+``IN_STREAM`` changes one edge before the counters do: if the beat that
+decides it (the 24th beat of a restart position, or the ``llr_start``
+beat that cuts one short) is taken at edge ``t``, a read taken at
+``t + 1`` or later returns the new value. ``RESTARTS`` includes that
+restart from ``t + 2``.
+
 Applied configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -176,14 +226,25 @@ Applied configuration
 that takes a pending commit, and return to the defaults only on
 ``core_rst_n``.
 
+The copy is made at the end of cycle 0 of the restart step, which is
+edge ``t + 4`` if the restart position's last beat was taken at ``t``.
+The pending flag falls at the first ``axi_clk`` edge at or after it. A read
+of ``APPLIED_*`` taken at ``t + 4`` returns the old values and one taken
+later the new ones. A read of ``CONTROL`` or ``STATUS`` taken at the edge
+where the flag falls still returns it set. So when ``t + 4`` is not an
+``axi_clk`` edge, a read taken at ``t + 5`` returns ``COMMIT_PENDING`` as
+1 although ``APPLIED_*`` already hold the new values.
+
 Counters
 ~~~~~~~~
 
 Each counter is 32 bits, counts in the core clock domain, wraps at
-2^32, and clears on ``core_rst_n`` or a ``CONTROL.CLEAR`` write. A read
-returns the count at the edge that takes the read: every event of an
-earlier core cycle is included, none of a later one. A ``CLEAR`` write
-and an event on the same edge leave the counter at 0.
+2^32, and clears on ``core_rst_n`` or a ``CONTROL.CLEAR`` write. A
+counter takes at most one event per ``core_clk`` edge. A read taken at
+edge ``e`` returns every event counted at an edge before ``e`` and none
+counted at ``e`` or later, and all 32 bits come from that one count. A
+``CLEAR`` write and an event counted on the same edge leave the counter
+at 0.
 
 ====================== ==================================================
 counter                counts
@@ -199,21 +260,86 @@ counter                counts
 ``RESTARTS``           restart positions that started a stream
 ====================== ==================================================
 
+Each event is counted at the edge below. Here ``t`` is the edge that
+takes the beat that decides it: the 24th beat of a position, or the
+``llr_start`` beat that cuts a group short. A cadence point counts as the
+edge that would take the 24th beat.
+
+======================= =================================================
+counter                 counted at
+======================= =================================================
+``POSITIONS_IN``        ``t + 1``
+``FRAMING_ERRORS``      ``t + 1``
+``MISSING_POSITIONS``   ``t + 1``
+``DROPPED_POSITIONS``   ``t + 1``
+``RESTARTS``            ``t + 1``
+``WINDOW_FAILURES``     the end of the decision cycle (cycle 0 of the next
+                        step)
+``POSITIONS_OUT``       the edge that takes the first output beat
+``FLAGGED_OUTPUTS``     the edge that takes the first output beat
+======================= =================================================
+
+For example, if the 24th beat of a position is taken at edge 1000, a
+read taken at edge 1001 does not include it in ``POSITIONS_IN`` and a
+read taken at edge 1002 does, whichever of the two is an ``axi_clk``
+edge.
+
 Requests that meet
 ------------------
 
-====================================== ===================================
-case                                   outcome
-====================================== ===================================
-counter read on the edge of an event   the event is not in the value read
-``CLEAR`` and an event on one edge     counter is 0 afterwards
-register write at a restart's copy     copy takes the old value; a
-                                       ``COMMIT`` write leaves the flag
-                                       set, an ``OFFSET`` or ``SHIFT_*``
-                                       write leaves it clear
-AXI read and write on one edge         read returns the old value
-beats during a reload                  taken as usual; words wait in the
-                                       write queue
-restart off the old cadence            old positions leave at their own
-                                       times, zero data, flagged
-====================================== ===================================
+Where two requests meet on one register, counter or resource, the outcome
+is fixed as below. Every case not listed is independent, and its order is
+free.
+
+============================================ ====================================
+case                                         outcome
+============================================ ====================================
+write address and data phases                either order, or together; the write
+                                             is applied at the edge that
+                                             completes the pair
+AXI read and write of one register, one edge the read returns the value from
+                                             before the write
+counter read on the edge of an event         the event is not in the value read
+                                             (see Counters for the edge)
+``CLEAR`` and an event on one edge           counter is 0 afterwards, the next
+                                             event counts 1
+``CLEAR`` write and a counter read, one edge the read returns the count before
+                                             the clear
+``STATUS`` read as a restart completes       ``IN_STREAM`` is new from ``t + 1``,
+                                             ``RESTARTS`` from ``t + 2``
+register write at a restart's copy           copy takes the old value; a
+                                             ``COMMIT`` write leaves the flag
+                                             set, an ``OFFSET`` or ``SHIFT_*``
+                                             write leaves it clear
+``JOIN`` write at a restart's copy           the restart uses the old ``JOIN``
+read of ``APPLIED_*`` at the copy edge       the old values
+read of ``COMMIT_PENDING`` as the flag falls 1
+``COMMIT`` write while the flag is set       the flag stays set
+core reset between copy and flag clear       the flag stays set
+``axi_rst_n`` just after a ``CLEAR`` write   the counters are not cleared if the
+                                             reset comes before the next
+                                             ``core_clk`` edge
+beats during a reload                        taken as usual; words wait in the
+                                             write queue
+position completing between cadence points   discarded as a framing error, since
+                                             the window has not moved yet; the
+                                             cadence point then gets an empty
+                                             position unless another position
+                                             completes on it
+restart off the old cadence                  old positions leave at their own
+                                             times, zero data, flagged
+restart completing on an old cadence point   the restart position becomes index 0
+                                             of the new stream; the old stream
+                                             gets no position there
+restart during a reload step                 the reload stops; the reloaded
+                                             positions leave at their own times,
+                                             zero data, flagged
+restart while a position is being sent       the position finishes its nine
+                                             beats; every old position without a
+                                             decision leaves at its own time,
+                                             zero data, flagged, and so does the
+                                             old target decided in the restart
+                                             step's cycle 0
+restart being received at a cadence point    ends the old stream, with no empty
+                                             position
+============================================ ====================================

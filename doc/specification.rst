@@ -359,6 +359,54 @@ There is no asynchronous crossing. Signals between the two domains are
 timed as synchronous paths, and every signal from the core domain that
 the AXI domain must see is held for at least two core cycles.
 
+The period is 1 / 155.52 MHz = 6.430 ns. Because the rising edges are
+aligned, a path from one domain to the other is captured at the next
+rising edge of the capturing clock, which is one core period later in
+both directions. So every crossing has 6.43 ns, like a path within the
+core domain, and only paths within ``axi_clk`` get 12.86 ns.
+
+A register-to-register path of the core domain at the slow corner, with
+the late derate of 1.12 on cells and 1.05 on nets, gets:
+
+============================================= =========
+item                                          ns
+============================================= =========
+period                                        6.430
+setup uncertainty                             -0.190
+clock-to-output of a scan flop                -0.436
+setup of a scan flop (0.57 ns data slew)      -0.494
+left for logic, wire and clock skew           5.310
+============================================= =========
+
+The flop figures are those of the worst path of the whole sign-off run
+of commit d404b16 (runs/route_04_signoff.rst), from the read select
+register to a lane's ``posterior_q``. On that path the logic and wire took
+5.257 ns, and the capture clock came 0.573 ns before the launch clock,
+less 0.072 ns of reconvergence credit, so the slack was
+5.310 - 5.257 - 0.501 = -0.448 ns. The early taps of the read select
+registers (Clock tree) are there to win that skew back. The setup time
+grows with the slew at the data pin, so a stage that ends on a heavily
+loaded net pays more.
+
+The port budgets count from the mean clock arrival at the port
+registers, so the block keeps what the budget outside leaves:
+
+================== ======= =========== ============================= ========
+ports              period  outside     inside, after 0.19 ns of      ns
+                   (ns)    (ns)        uncertainty
+================== ======= =========== ============================= ========
+``llr_*``          6.43    2.6         pin to the input register,    3.64
+                                       setup included
+``dec_*``          6.43    2.9         output register to the pin,   3.34
+                                       clock-to-output included
+``s_axi_*``        12.86   6.4         each way                      6.27
+``scan_*`` (shift) 40.0    6.4         each way                      33.41
+================== ======= =========== ============================= ========
+
+Every LLR input and every decoded output has a register at the pin, so
+these budgets hold only a wire and a buffer or two. Hold is checked
+against 0 ns outside, with 50 ps of uncertainty.
+
 Resets
 ------
 
@@ -548,6 +596,64 @@ so read data is captured by flops next to the pins with no logic in
 front. Address, data and enables come from flops next to the macro.
 BIST and bit-mask pins are tied off, A_DLY and B_DLY are tied to 1.
 
+Size
+----
+
+The planned size is the synthesized cell count at E = 3: 189,115
+standard cells, as sign-off's size check counted them in the whole run of
+commit d404b16 (runs/route_04_signoff.rst). Synthesis reports 189,130,
+which includes the 15 SRAMs. The first synthesis record (runs/synth.rst)
+gives the split by unit against the first budgets, and the synthesis of
+the whole run gives the same split for the frozen netlist:
+
+=============================== ======= ========= ========= ======
+unit (E = 3)                    budget  first     whole run flops
+                                        synthesis
+=============================== ======= ========= ========= ======
+posterior window and read ports 38,000  55,800    57,702    10,752
+lanes and rotators (engine)     33,000  82,778    89,674    9,648
+message ring interface          6,000   5,034     5,047     3,344
+stream side and control         15,000  36,143    36,707    5,014
+total                           92,000  179,755   189,130   28,758
+SRAMs                                             -15
+planned size                                      189,115
+=============================== ======= ========= ========= ======
+
+The stream side and control row holds the input formatter (15,581 cells
+in the whole run), failure and rollback (11,578), the top-level glue
+(2,849), the output formatter (2,243), the sequencer (1,471), the event
+counters (1,422), the AXI registers (1,070) and the channel ring (493).
+From the first synthesis to the frozen netlist the count grew by 9,375
+cells, mostly in the lanes, where the write stage now registers the
+magnitude and sign of R_new a cycle early, and in the window and the
+sequencer, which keep the read select in eight copies.
+
+The budgets counted about one cell for each 4:1 selection. Synthesis
+builds the 32:1 read ports, the window's write multiplexers and the
+rotator stages from ``sg13g2_a22oi_1`` and NAND trees instead, three
+small cells for each 4:1 selection, because that takes less area (about
+29 um2 against 38 um2 for ``sg13g2_mux4_1``). The window and the engine
+therefore come out at about 1.5 and 2.5 times their budgets in cells,
+while their flops stay near the budgets. The requirement gives about
+105,000 cells as an estimate, and we do not hold the design to it. The
+planned size is what E = 3 synthesizes to.
+
+E stays at 3 because the throughput target needs it. A position of 144
+bits takes 144/E cycles at 155.52 MHz, which gives:
+
+===== ========== ======================= ============
+E     Mb/s       cells (first synthesis) 465 Mb/s met
+===== ========== ======================= ============
+3     466.56     179,755                 yes
+2     311.04     144,093                 no
+1     155.52     123,672                 no
+===== ========== ======================= ============
+
+The ``cells`` setting in signoff/pujili_ldpc.limits.toml (210,000) is
+locked, and it only sets the ceiling of sign-off's size check, which
+allows 1.5 times that figure (315,000 cells, buffers and ties aside). It
+is not the planned size.
+
 Floorplan
 ---------
 
@@ -557,18 +663,29 @@ review finding or a failing test, written in its commit.
 
 The outline follows from the frozen netlist. After scan replacement its
 cells and the 15 SRAMs cover 4,902,656 um2 (the floorplan step of the
-layout flow). At 56% utilization the core must hold
+layout flow). Of that, the SRAMs are 1,434,740 um2 (12 x 702.83 x 136.97
+plus 3 x 784.48 x 118.78) and the standard cells 3,467,916 um2. At 56%
+utilization the core must hold
 
     4,902,656 / 0.56 = 8,754,743 um2
 
-and at 1.6:1 that is about 3,743 x 2,339 um. The core edge stays about
-10 um inside the die, on the site grid (0.48 um) and the row pitch
-(3.78 um). With 618 rows and 7,818 sites the core is 3,752.64 x
-2,336.04 um (8,766,319 um2, 55.9%), and the die is
+and at 1.6:1 that is about 3,743 x 2,339 um, since 3,743 = sqrt(1.6 x
+8,754,743). The core edge stays about 10 um inside the die, on the site
+grid (0.48 um) and the row pitch (3.78 um). With 618 rows and 7,818
+sites the core is
 
-    3,772.8 x 2,358.0 um = 8,896,262 um2, 1.600:1
+    7,818 x 0.48 = 3,752.64 um by 618 x 3.78 = 2,336.04 um,
+    8,766,319 um2, and 4,902,656 / 8,766,319 = 55.9%
 
-with the long side west to east.
+and with the core 10.08 um inside the die to the west and east, 11.34 um
+to the south and 10.62 um to the north, the die is
+
+    3,772.8 x 2,358.0 um = 8,896,262 um2, 3,772.8 / 2,358.0 = 1.600
+
+with the long side west to east. Placement, timing repair and the clock
+tree then add buffers, so the cells and SRAMs of the final layout cover
+63.2% of the core, that is about 0.64 mm2 more (final floorplan check of
+the whole run of commit d404b16).
 
 Metal5 runs west to east and is the only signal layer over an SRAM, so no
 signal crosses a row of SRAMs from north to south. The macros therefore
@@ -576,8 +693,8 @@ stand at the edges with their pins toward the logic, each with a placement
 halo of 10 um:
 
 - north row: message SRAMs 0 to 3, pins facing south, in two pairs at the
-  corners, which leaves a gap of about 900 um at mid width for the north
-  pins and the clock entry
+  corners, which leaves a gap at mid width for the north pins and the
+  clock entry
 - south row: message SRAMs 8 to 11, mirrored, pins facing north
 - east wall: message SRAMs 4 to 7, turned a quarter, in two columns of two
   with the pins facing each other across a channel of registers
@@ -585,9 +702,34 @@ halo of 10 um:
   the LLR input and the input formatter
 - centre: the posterior window, the lanes and the rest of the logic
 
-The LLR input is on the west edge, the decoded output on the east edge,
-and the AXI, reset, test and scan ports on the north edge within 150 um
-of the middle, on Metal2 and Metal4. ``core_clk`` and ``axi_clk`` enter
+The rows and walls fit the core as follows (the flow then moves each
+macro down and west onto the site grid and the rows, by less than 4 um):
+
+========= ================================================ ==============
+group     derivation                                       margin
+========= ================================================ ==============
+north row two pairs of 702.83 + 10 + 702.83 = 1,415.66 um  921 um gap at
+          at the corners of the 3,752.64 um core, each     mid width
+          macro 136.97 um deep
+south row the same, mirrored                               921 um gap
+east wall two columns of 136.97 um across a 120 um channel 288 um to each
+          (393.9 um wide), each 702.83 + 80 + 702.83 =     row
+          1,485.7 um high, between rows that stand
+          2,336.04 - 2 x 136.97 = 2,062.1 um apart
+west wall an outer column of 118.78 um, a 140 um channel   206 um to each
+          and an inner column of 118.78 um, the outer one  row
+          784.48 + 80 + 784.48 = 1,649.0 um high
+========= ================================================ ==============
+
+The 80 um gaps between the upper and lower macros of the outer wall
+columns sit at mid height, and the west and east pin windows (60 um,
+below) pass through them. The north pins need at least 200 um of the
+921 um gap.
+
+The LLR input is on the west edge and the decoded output on the east
+edge, both on Metal3 within 30 um of mid height. The AXI, reset, test and
+scan ports are on the north edge within 150 um of the middle, on Metal2
+and Metal4. ``core_clk`` and ``axi_clk`` enter
 at the middle of the north edge on Metal4 at double width.
 
 The power grid has Metal1 rails and TopMetal1 straps (2.2 um wide, 75.6
@@ -625,6 +767,22 @@ insertion delay                      3.0 ns
 skew over all sinks, SRAMs included  0.6 ns
 slew at any pin of the clock network 0.45 ns
 ==================================== ==========
+
+Pin accesses
+^^^^^^^^^^^^
+
+A trunk reaches each of its pins (the driver, a tree cell's input, a
+sink's clock pin or the port) through a pin access: the stack of vias
+from the pin up to the trunk layer, with the landing shape that the kit
+needs at each level. The landing shape is the net's metal on one layer
+around the stack, and it must fit within the length of a minimum-area
+patch at the default width, which is AREA / WIDTH of the layer in the
+technology LEF (0.56 um on Metal1, 0.72 um on Metal2 to Metal5) and
+holds both via enclosures. Every other wire of a trunk, so also any
+lateral run on Metal1 to Metal3, must be on Metal4 or Metal5, at least
+0.40 um wide and at least 0.42 um from the nearest shape of another net
+on its layer (twice the default width of 0.20 um and twice the minimum
+spacing of 0.21 um).
 
 Unit interfaces
 ---------------
