@@ -748,6 +748,17 @@ of 8 holds on clock nets too. The tree is built from buffers of size 4
 and up, because sizes 1 and 2 left clock slews of up to 0.32 ns at the
 slow corner.
 
+Clock gates with more than 96 registers are copied before the tree is
+built, and their registers are split between the copies by halving each
+group across its longer side until every copy drives at most 96. The 32
+column gates of the window drive 336 registers each, spread over most of
+the fabric's height, and the tree put up to six buffer levels behind
+them. After routing those branches came out 0.19 ns later than any other
+register (2.517 ns at the slow corner in route_05). With four copies per
+column, each over a compact quarter, the gated branches are as deep as
+the plain ones. Every copy takes the same enable and test enable, so the
+logic is unchanged.
+
 Two groups of sinks are tapped early on purpose. The read clock-to-output
 of an SRAM leaves no room for skew against its capture flops, so each
 read clock is tapped at the least early of three points that gives a
@@ -757,7 +768,17 @@ The macro inputs have about 5 ns to spare. The read select registers
 launch the read stage, the longest paths of the design, so each of their
 leaf buffers moves to the net two levels up where that net has room,
 until they lead the median lane register by 0.1 ns. Both offsets count
-in the skew limit. The limits, at each corner
+in the skew limit.
+
+The SRAM taps are set before routing, on estimated wires, and routing
+moves them by up to 0.3 ns. The routed ECO therefore checks each read
+port again on the extracted layout, by the setup slack of its read data,
+which counts the derates and the common path as a lead alone does not.
+A port under 0.05 ns of slack gets its clock earlier by the smallest step
+at hand: a buffer of its own fed from one level up where it shares its
+leaf, else a larger driver, else the net one level up, as long as the pin
+stays within 0.55 ns of the latest register. Each step is routed and
+extracted before the next, for at most three rounds. The limits, at each corner
 and mode, are:
 
 ==================================== ==========
