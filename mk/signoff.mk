@@ -1,5 +1,5 @@
-# Whole sign-off: the layout rebuilt to GDS, the sign-off run in both modes
-# and corners, and the project's own layout checks
+# Whole sign-off: the layout rebuilt to GDS, the hand-off views, the sign-off
+# run in both modes and corners, and the project's own layout checks
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
@@ -12,7 +12,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
 	@passed=0; failed=0; \
-	for step in signoff-run $(SIGNOFF_OWN); do \
+	for step in handoff signoff-run $(SIGNOFF_OWN); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
