@@ -17,6 +17,14 @@ MAKEOVERRIDES := $(filter-out FLOW_%,$(MAKEOVERRIDES))
 FLOW_RESULTS = $(abspath $(FLOW_OUT))
 FLOW_STAMPS = $(FLOW_RESULTS)/stamps
 FLOW_VARIABLES = $(FLOW_RESULTS)/objects/vars.sh
+
+# Content stamps of the steps. The configuration file and the tool's settings
+# count through the variables they set, each in its own stages, so that an
+# edit restarts only the steps that read what changed. The flow's RESULTS_*
+# lists name the results that exist so far, and are left out.
+FLOW_STAMP = python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
+	--catalogue $(FLOW_HOME)/scripts/variables.yaml --ignore DESIGN_CONFIG PNR_FLOW_SETTINGS RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V \
+	--stages-of CLOCK_TAPS_TCL=cts,route READ_CLOCK_ECO_TCL=route
 flow_settings = eval "$$(grep -E '^export ($(1))=' $(FLOW_VARIABLES))"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -48,8 +56,7 @@ $(FLOW_VARIABLES): FORCE
 # $(call flow_step,STEP,INPUT,STAGE,SCRIPT)
 define flow_step
 $(FLOW_STAMPS)/$(1): $(2) $(FLOW_VARIABLES) FORCE
-	@python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
-	  --catalogue $(FLOW_HOME)/scripts/variables.yaml --stage $(3) \
+	@$(FLOW_STAMP) --stage $(3) \
 	  --files $(2) $(FLOW_HOME)/scripts/$(4).tcl --out $$@
 
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_STAMPS)/$(1)
@@ -58,8 +65,7 @@ endef
 
 # Netlist and constraints from synthesis
 $(FLOW_STAMPS)/1_synth: $(FLOW_VARIABLES) FORCE
-	@python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
-	  --catalogue $(FLOW_HOME)/scripts/variables.yaml --stage synth \
+	@$(FLOW_STAMP) --stage synth \
 	  --files $(FLOW_HOME)/scripts/synth_odb.tcl --out $@
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/1_synth
@@ -101,14 +107,13 @@ $(ECO_RCX_RULES): $(FLOW_VARIABLES) scripts/scale_rcx_rules.py
 
 # Timing ECO on the routed, filled layout
 $(FLOW_STAMPS)/5_4_eco: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(FLOW_VARIABLES) FORCE
-	@python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
-	  --catalogue $(FLOW_HOME)/scripts/variables.yaml --stage route \
+	@$(FLOW_STAMP) --stage route \
 	  --files $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(PNR_ECO_SCRIPT) --out $@
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(abspath $(PNR_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_OUTPUT=$@ > /dev/null
-	@grep -E 'worst slack|tns' $(FLOW_RESULTS)/logs/5_4_eco.log
+	@grep -E 'worst slack|worst read data slack|tns' $(FLOW_RESULTS)/logs/5_4_eco.log
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $@
@@ -118,8 +123,7 @@ $(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb,final,density_fill)
 
 # Final database, netlist, DEF and extraction
 $(FLOW_STAMPS)/6_report: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_VARIABLES) FORCE
-	@python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
-	  --catalogue $(FLOW_HOME)/scripts/variables.yaml --stage final \
+	@$(FLOW_STAMP) --stage final \
 	  --files $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_HOME)/scripts/final_report.tcl --out $@
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/6_report

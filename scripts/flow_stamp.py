@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--catalogue", required=True, help="the flow's variables.yaml")
     parser.add_argument("--stage", required=True, help="stage name in the catalogue")
     parser.add_argument("--ignore", nargs="*", default=[], help="variables left out")
+    parser.add_argument("--stages-of", nargs="*", default=[], metavar="VARIABLE=STAGE,...",
+                        help="stages of the project's own variables, which the catalogue lacks")
     parser.add_argument("--files", nargs="*", default=[], help="further inputs")
     parser.add_argument("--results", default=None,
                         help="the flow's output folder, whose files count only when given with --files")
@@ -59,33 +61,57 @@ def main():
     variables = read_variables(arguments.variables)
     results = os.path.abspath(arguments.results) if arguments.results else None
 
+    root = os.getcwd()
+
+    def portable(text):
+        # paths relative to the checkout, so that a checkout elsewhere with the
+        # same build folder stamps the same
+        if results:
+            text = text.replace(results, "<results>")
+        return text.replace(root + os.sep, "").replace(root, ".")
+
+    own_stages = {}
+    for entry in arguments.stages_of:
+        name, stages = entry.split("=", 1)
+        own_stages[name] = stages.split(",")
+
     lines = []
     for name in sorted(variables):
-        stages = (catalogue.get(name) or {}).get("stages") or []
+        stages = own_stages.get(name) or (catalogue.get(name) or {}).get("stages") or []
         if name in arguments.ignore:
             continue
         if stages and "All stages" not in stages and arguments.stage not in stages:
             continue
         value = variables[name]
-        lines.append(f"{name}={value}")
+        lines.append(f"{name}={portable(value)}")
         for word in value.split():
             if results and os.path.abspath(word).startswith(results + os.sep):
                 continue
             if os.path.isfile(word):
-                lines.append(f"  {word} {file_digest(word)}")
+                lines.append(f"  {portable(word)} {file_digest(word)}")
     for path in arguments.files:
-        lines.append(f"file {path} {file_digest(path)}")
+        lines.append(f"file {portable(os.path.abspath(path))} {file_digest(path)}")
 
     text = "\n".join(lines) + "\n"
     try:
         with open(arguments.out) as stream:
-            if stream.read() == text:
-                return 0
+            old = stream.read()
     except FileNotFoundError:
-        pass
+        old = None
+    if old == text:
+        return 0
     with open(arguments.out, "w") as stream:
         stream.write(text)
-    print(f"{os.path.basename(arguments.out)}: inputs changed", file=sys.stderr)
+
+    # name what changed, so that a restart can be traced to its input
+    if old is None:
+        changed = "no stamp yet"
+    else:
+        before = set(old.splitlines())
+        changed = sorted({line.split()[1] if line.startswith("file ") else line.split("=")[0].strip()
+                          for line in set(text.splitlines()) ^ before})
+        changed = ", ".join(changed[:6]) + (f" and {len(changed) - 6} more" if len(changed) > 6 else "")
+    print(f"{os.path.basename(arguments.out)}: inputs changed ({changed})", file=sys.stderr)
     return 0
 
 
