@@ -68,54 +68,7 @@ if { $trunks == 0 } {
 # leaf, the net one level up, or a buffer of its own two levels up. A tap
 # earlier than needed only adds to the skew.
 set read_clock_lead 0.15
-
-proc input_net { inst } {
-  foreach term [$inst getITerms] {
-    if { [$term isInputSignal] && [$term getNet] ne "NULL" } {
-      return [$term getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc load_count { net } {
-  set count 0
-  foreach term [$net getITerms] {
-    if { [$term isInputSignal] } {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc pin_latency { iterm } {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
-# earliest clock arrival at the registers that capture a read port's data
-proc capture_latency { inst port } {
-  set earliest ""
-  foreach term [$inst getITerms] {
-    if { ![string match "${port}_DOUT*" [[$term getMTerm] getName]] || [$term getNet] eq "NULL" } {
-      continue
-    }
-    foreach load [[$term getNet] getITerms] {
-      if { ![$load isInputSignal] } {
-        continue
-      }
-      set clock_pin [[$load getInst] findITerm CLK]
-      if { $clock_pin eq "NULL" } {
-        continue
-      }
-      set latency [pin_latency $clock_pin]
-      if { $earliest eq "" || $latency < $earliest } {
-        set earliest $latency
-      }
-    }
-  }
-  return $earliest
-}
+source $::env(CLOCK_TAPS_TCL)
 
 proc move_clock_pin { pin net } {
   $pin disconnect

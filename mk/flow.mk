@@ -24,7 +24,7 @@ FLOW_VARIABLES = $(FLOW_RESULTS)/objects/vars.sh
 # lists name the results that exist so far, and are left out.
 FLOW_STAMP = python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
 	--catalogue $(FLOW_HOME)/scripts/variables.yaml --ignore DESIGN_CONFIG PNR_FLOW_SETTINGS RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V \
-	--stages-of CLOCK_TAPS_TCL=cts,route READ_CLOCK_ECO_TCL=route
+	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_ECO_TCL=eco
 flow_settings = eval "$$(grep -E '^export ($(1))=' $(FLOW_VARIABLES))"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -107,7 +107,7 @@ $(ECO_RCX_RULES): $(FLOW_VARIABLES) scripts/scale_rcx_rules.py
 
 # Timing ECO on the routed, filled layout
 $(FLOW_STAMPS)/5_4_eco: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(FLOW_VARIABLES) FORCE
-	@$(FLOW_STAMP) --stage route \
+	@$(FLOW_STAMP) --stage route eco \
 	  --files $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(PNR_ECO_SCRIPT) --out $@
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco

@@ -46,7 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--variables", required=True, help="vars.sh of the flow")
     parser.add_argument("--catalogue", required=True, help="the flow's variables.yaml")
-    parser.add_argument("--stage", required=True, help="stage name in the catalogue")
+    parser.add_argument("--stage", required=True, nargs="+", help="stage names in the catalogue")
     parser.add_argument("--ignore", nargs="*", default=[], help="variables left out")
     parser.add_argument("--stages-of", nargs="*", default=[], metavar="VARIABLE=STAGE,...",
                         help="stages of the project's own variables, which the catalogue lacks")
@@ -80,7 +80,7 @@ def main():
         stages = own_stages.get(name) or (catalogue.get(name) or {}).get("stages") or []
         if name in arguments.ignore:
             continue
-        if stages and "All stages" not in stages and arguments.stage not in stages:
+        if stages and "All stages" not in stages and not set(arguments.stage) & set(stages):
             continue
         value = variables[name]
         lines.append(f"{name}={portable(value)}")

@@ -1,0 +1,141 @@
+# SRAM read clocks on the routed tree: their read data slack, and taps moved
+# where it falls short
+
+proc read_clock_leads { } {
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    lassign [read_clock_pin $inst] port pin
+    if { $pin eq "NULL" } {
+      continue
+    }
+    set capture [capture_latency $inst $port]
+    if { $capture eq "" } {
+      error "no capture register found for [$inst getName]"
+    }
+    dict set leads [$inst getName] [expr { $capture - [pin_latency $pin] }]
+  }
+  return $leads
+}
+
+# worst setup slack of a read port's data, derates and pessimism removal
+# included, which the lead alone does not show
+proc read_port_slack { inst port } {
+  set worst ""
+  foreach term [$inst getITerms] {
+    if { ![string match "${port}_DOUT*" [[$term getMTerm] getName]] || [$term getNet] eq "NULL" } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc latest_register_clock { } {
+  set latest 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# On the routed tree, each read clock whose data misses the aim is made
+# earlier by the smallest step at hand: a buffer of its own fed from one
+# level up where it shares its leaf, else a larger driver, else the net one
+# level up if that stays within the skew window. Returns the number of
+# changes.
+set read_clock_eco_buffers 0
+proc raise_short_read_clocks { aim window } {
+  set floor [expr { [latest_register_clock] - $window }]
+  puts [format "read clock taps no earlier than %.3f ns" $floor]
+  set db [ord::get_db]
+  set moved 0
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    lassign [read_clock_pin $inst] port pin
+    if { $pin eq "NULL" } {
+      continue
+    }
+    set slack [read_port_slack $inst $port]
+    if { $slack eq "" || $slack >= $aim } {
+      continue
+    }
+    set name [$inst getName]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      puts [format "read clock of %s: slack %.3f ns, no buffer above" $name $slack]
+      continue
+    }
+    set parent [input_net [$driver getInst]]
+    set driver_inst [$driver getInst]
+    set driver_name [$driver_inst getName]
+    set parent_arrival [get_property [get_pins $driver_name/A] arrival_max_rise]
+    set parent_room [expr { $parent ne "NULL" && [load_count $parent] < 8 }]
+    set master [[$driver_inst getMaster] getName]
+    set larger [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} $master]
+    incr moved
+    if { [load_count $net] > 1 && $parent_room } {
+      # a buffer of its own beside the macro, fed from one level up
+      set index [incr ::read_clock_eco_buffers]
+      set buffer_name "read_clock_eco_${index}_buffer"
+      set buffer [odb::dbInst_create [ord::get_db_block] [$db findMaster sg13g2_buf_8] $buffer_name]
+      set buffer_net [odb::dbNet_create [ord::get_db_block] "read_clock_eco_${index}_net"]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      $pin disconnect
+      [$buffer findITerm X] connect $buffer_net
+      $pin connect $buffer_net
+      set box [$pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      puts [format "read clock of %s: slack %.3f ns, own buffer from one level up" $name $slack]
+    } elseif { $larger ne "" } {
+      $driver_inst setDoNotTouch 0
+      $driver_inst swapMaster [$db findMaster $larger]
+      puts [format "read clock of %s: slack %.3f ns, driver %s to %s" $name $slack $driver_name $larger]
+    } elseif { $parent_room && $parent_arrival >= $floor } {
+      # the macro's own buffer gives way to the net above it
+      $pin disconnect
+      $pin connect $parent
+      $driver_inst setDoNotTouch 0
+      $net setDoNotTouch 0
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+      puts [format "read clock of %s: slack %.3f ns, moved one level up" $name $slack]
+    } else {
+      puts [format "read clock of %s: slack %.3f ns, left as it is" $name $slack]
+      incr moved -1
+    }
+  }
+  return $moved
+}
+
+proc report_read_clock_leads { } {
+  set block [ord::get_db_block]
+  set worst ""
+  dict for {name lead} [read_clock_leads] {
+    set inst [$block findInst $name]
+    lassign [read_clock_pin $inst] port pin
+    set slack [read_port_slack $inst $port]
+    puts [format "read clock %-50s lead %6.3f ns  read data slack %6.3f ns" $name $lead $slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  puts [format "worst read data slack %.3f ns" $worst]
+  return $worst
+}
