@@ -11,6 +11,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# SRAM read clocks on the routed tree. The lead set before routing does not
+# survive it everywhere, so a read port whose data misses 0.05 ns of slack
+# gets its clock earlier in up to three rounds, and each round is routed and
+# extracted at once. Arrivals here carry the tree's late derate of about 1.1,
+# so a window of 0.6 ns keeps the pin within about 0.55 ns of the latest
+# register in the clock tree report, which reads the tree without derates.
+source $::env(CLOCK_TAPS_TCL)
+source $::env(READ_CLOCK_ECO_TCL)
+set eco_extraction [list -ext_model_file $::env(ECO_RCX_RULES) -exact]
+extract_parasitics -for_timing {*}$eco_extraction
+report_read_clock_leads
+follow_edits
+for { set round 1 } { $round <= 3 } { incr round } {
+  if { [raise_short_read_clocks 0.05 0.6] == 0 } {
+    break
+  }
+  puts "read clocks, round $round: [follow_edits -detailed -extract_args $eco_extraction]"
+  report_read_clock_leads
+}
+global_route -end_incremental
+
 # Where some ends cannot meet the margin, the others are still repaired
 set_opt_config -close_reachable 1
 
@@ -21,11 +42,14 @@ remove_fillers
 # slow corner up to 1.26 ns of slew where the flow read under 0.9 ns, so both
 # are repaired with margin.
 set_max_transition 0.75 [current_design]
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.2 -all_gains \
-  -extract_args [list -ext_model_file $::env(ECO_RCX_RULES) -exact]
+repair_routed_timing -setup_margin 0.1 -hold_margin 0.2 -all_gains -extract_args $eco_extraction
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Read data slack of each SRAM after the repair
+extract_parasitics -for_timing {*}$eco_extraction
+report_read_clock_leads
 
 # Figures from a whole extraction, not the repair's working parasitics
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX_RULES)
