@@ -20,8 +20,10 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, to be
+# committed after a change that moves them
 signoff-run:
-	signoff run signoff/pujili_ldpc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	signoff run signoff/pujili_ldpc.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record)
 
 # TopMetal2 wide-line spacing, which the kit's deck leaves to its recommended set
 tm2-spacing: $(FLOW_RESULTS)/final.gds
