@@ -50,9 +50,47 @@ proc latest_register_clock { } {
 # On the routed tree, each read clock whose data misses the aim is made
 # earlier by the smallest step at hand: a buffer of its own fed from one
 # level up where it shares its leaf, else a larger driver, else the net one
-# level up if that stays within the skew window. Returns the number of
-# changes.
+# level up if that stays within the skew window, else its capture registers
+# one buffer later. Returns the number of changes.
 set read_clock_eco_buffers 0
+
+# Where the macro's clock can come no earlier, the registers that capture
+# its read data take theirs one buffer later, leaf by leaf. Returns the
+# number of buffers added.
+proc delay_capture_clocks { inst port } {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach term [$inst getITerms] {
+    if { ![string match "${port}_DOUT*" [[$term getMTerm] getName]] || [$term getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if { ![$load isInputSignal] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+        continue
+      }
+      dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+  set added 0
+  dict for {leaf_name clock_pins} $leaves {
+    set index [incr ::read_clock_eco_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "read_capture_eco_${index}_buffer"]
+    set net [odb::dbNet_create $block "read_capture_eco_${index}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $leaf_name]
+    [$buffer findITerm X] connect $net
+    set box [[lindex $clock_pins 0] getBBox]
+    foreach clock_pin [lsort -unique $clock_pins] {
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
 proc raise_short_read_clocks { aim window } {
   set floor [expr { [latest_register_clock] - $window }]
   puts [format "read clock taps no earlier than %.3f ns" $floor]
@@ -116,6 +154,8 @@ proc raise_short_read_clocks { aim window } {
       odb::dbInst_destroy $driver_inst
       odb::dbNet_destroy $net
       puts [format "read clock of %s: slack %.3f ns, moved one level up" $name $slack]
+    } elseif { [delay_capture_clocks $inst $port] > 0 } {
+      puts [format "read clock of %s: slack %.3f ns, capture registers one buffer later" $name $slack]
     } else {
       puts [format "read clock of %s: slack %.3f ns, left as it is" $name $slack]
       incr moved -1
