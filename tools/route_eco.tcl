@@ -13,7 +13,7 @@ report_tns
 
 # SRAM read clocks on the routed tree. The lead set before routing does not
 # survive it everywhere, so a read port whose data misses 0.05 ns of slack
-# gets its clock earlier in up to three rounds, and each round is routed and
+# gets its clock earlier in up to four rounds, and each round is routed and
 # extracted at once. Arrivals here carry the tree's late derate of about 1.1,
 # so a window of 0.6 ns keeps the pin within about 0.55 ns of the latest
 # register in the clock tree report, which reads the tree without derates.
@@ -23,7 +23,7 @@ set eco_extraction [list -ext_model_file $::env(ECO_RCX_RULES) -exact]
 extract_parasitics -for_timing {*}$eco_extraction
 report_read_clock_leads
 follow_edits
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 4 } { incr round } {
   if { [raise_short_read_clocks 0.05 0.6] == 0 } {
     break
   }
