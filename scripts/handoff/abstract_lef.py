@@ -169,6 +169,8 @@ def main():
     kept.extend(f"     RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;" for x1, y1, x2, y2 in gaps)
     finished = text[:obstruction.start(1)] + '\n'.join(kept) + '\n' + text[obstruction.end(1):]
     header = "# written by scripts/handoff/abstract_lef.py from the router's abstract\n"
+    # the tool's stamp stays out of the view that is handed over
+    finished = ''.join(line for line in finished.splitlines(True) if 'generated-by:' not in line)
     with open(options.out, 'w') as file:
         file.write(header + finished)
 

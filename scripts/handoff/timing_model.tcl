@@ -15,6 +15,8 @@ set corner $::env(CORNER)
 if { $::env(MODEL) ne "" } {
   write_timing_model -library_name pujili_ldpc_$corner -cell_name pujili_ldpc $::env(MODEL)
   exec sed -i "s|^  comment : \"\";|  comment : \"written by scripts/handoff/timing_model.tcl, $corner corner, [file tail $::env(SDC)]\";|" $::env(MODEL)
+  # the tool's stamp stays out of the view that is handed over
+  exec sed -i "/generated-by:/d" $::env(MODEL)
 }
 
 # Mean arrival and reference register of each clock, in ns
