@@ -116,3 +116,16 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Hand-off views, made by make handoff from the routed layout
+[[rebuilt]]
+committed = "views/pujili_ldpc.lef"
+built = "build/handoff/pujili_ldpc.lef"
+
+[[rebuilt]]
+committed = "views/pujili_ldpc_slow.lib"
+built = "build/handoff/pujili_ldpc_slow.lib"
+
+[[rebuilt]]
+committed = "views/pujili_ldpc_fast.lib"
+built = "build/handoff/pujili_ldpc_fast.lib"
