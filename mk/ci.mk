@@ -3,12 +3,15 @@
 
 CI_THREADS ?= 8
 CI_STEPS = model-test ci-function synth equiv final equiv-final ci-early check-floorplan \
-  final-floorplan test-floorplan test-tm2-spacing test-netlist-sims
+  final-floorplan test-floorplan test-tm2-spacing test-netlist-sims test-layout-reports \
+  handoff test-handoff
 
 .PHONY: ci ci-function ci-early
 
+# The mutants take about half an hour on their own, so they run in the whole
+# sign-off (make signoff) and not at every landing
 ci-function:
-	signoff run signoff/pujili_ldpc.toml --only lock,design,bench,mutants,coverage \
+	signoff run signoff/pujili_ldpc.toml --only lock,design,bench,coverage \
 	  --out build/signoff_ci_function -j $(CI_THREADS)
 
 ci-early: place
