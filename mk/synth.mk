@@ -26,7 +26,7 @@ $(eval $(call synth_rules,$(SYNTH_DIR),))
 $(eval $(call synth_rules,$(SYNTH_E2_DIR),E=2))
 $(eval $(call synth_rules,$(SYNTH_E1_DIR),E=1))
 
-.PHONY: synth synth-e2 synth-e1 equiv equiv-final early-synth FORCE
+.PHONY: synth synth-e2 synth-e1 equiv equiv-final early-synth test-gate-copies FORCE
 FORCE:
 
 synth: $(SYNTH_DIR)/pujili_ldpc.v
@@ -44,3 +44,12 @@ early-synth: $(SYNTH_DIR)/pujili_ldpc.v
 # The routed netlist, with its scan chains held in the functional mode
 equiv-final: $(SYNTH_DIR)/pujili_ldpc.v $(FLOW_RESULTS)/final.v
 	$(call prove_equal,$(SYNTH_DIR),$(FLOW_RESULTS)/final.v,build/equiv_final,scan)
+
+# Folding of the layout's clock gate copies before the routed equivalence:
+# a true copy is folded, a copy with an inverted enable must be refused
+test-gate-copies:
+	@mkdir -p build/tests
+	python3 scripts/merge_gate_copies.py tests/cases/gate_copies_good.v build/tests/gate_copies_good.v
+	@if python3 scripts/merge_gate_copies.py tests/cases/gate_copies_bad.v build/tests/gate_copies_bad.v; then \
+	  echo "a copy with an inverted enable was folded"; exit 1; fi
+	@echo "the copy with an inverted enable was refused, as it must be"
