@@ -19,8 +19,11 @@ cp -r "$synth/stages" "$work/in/stages"
 # With scan stitched, scan_en is held low and the chain outputs are compared in shift mode only
 constants=""
 if [ "$scan" = scan ]; then
+    # The layout copies large clock gates by region; each true copy is folded
+    # back into its original, which the reference knows
+    python3 "$(dirname "$0")/../scripts/merge_gate_copies.py" "$netlist" "$work/merged.v"
     perl -0777 -pe 's/^( *)output( [^;]*\bscan_out;)/$1wire$2/m; s/\bscan_out,\s*//; s/,\s*scan_out\s*\)/)/' \
-        "$netlist" > "$work/in/netlist.v"
+        "$work/merged.v" > "$work/in/netlist.v"
     gatesyn ref --top pujili_ldpc --remove-port scan_out -o "$work/in/reference.v" \
         --lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
         --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
