@@ -81,6 +81,9 @@ export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_config.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
+# Clock trunks, given the double rule after the tree and their layers in
+# routing
+export CLOCK_TRUNKS_TCL = $(LAYOUT_DIR)/clock_trunks.tcl
 # SRAM read clock taps, set after the tree and checked again after routing
 export CLOCK_TAPS_TCL = $(LAYOUT_DIR)/clock_taps.tcl
 export READ_CLOCK_ECO_TCL = $(LAYOUT_DIR)/read_clock_eco.tcl
