@@ -101,3 +101,31 @@ date and its annotation. A SPEF of another layout with the same nets
 would be taken if it was written later. No tie net was left without
 parasitics in these files, so the allowance for tie cells has not been
 exercised.
+
+route_06
+--------
+
+On route_06 (commit 7bebcbe), in the checkout of its whole run, ``make
+eol-timing`` ran after the sign-off run and read sign-off's extractions
+at both corners (runs/route_06_signoff.rst). Every mode and corner
+passed:
+
+============ ====== ========= ========= ========= =========
+mode, corner clock  setup WNS setup TNS hold WNS  hold TNS
+============ ====== ========= ========= ========= =========
+func, slow   core   +0.041    0.000     +0.434    0.000
+func, slow   axi    +0.156    0.000     +0.579    0.000
+func, fast   core   +2.619    0.000     +0.145    0.000
+func, fast   axi    +3.714    0.000     +0.200    0.000
+shift, slow  core   +14.202   0.000     +0.434    0.000
+shift, slow  axi    +12.230   0.000     +0.579    0.000
+shift, fast  core   +17.646   0.000     +0.145    0.000
+shift, fast  axi    +13.067   0.000     +0.200    0.000
+============ ====== ========= ========= ========= =========
+
+The slow-corner setup slack equals sign-off's (+0.041 ns), because the
+constraints carry the aging in the late derate that sign-off reads too.
+At the fast corner the report reads 0.010 ns less hold than sign-off
+(+0.145 against +0.154 ns). In the make run itself the report came
+before the repeated sign-off run and read the flow's extraction; it
+passed there as well.

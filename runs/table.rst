@@ -64,6 +64,8 @@ route_04f latency asks  full, 189k  3772.8x2358 GDS       -0.25   -11.57   -0.49
 route_04g select bufs   full, 189k  3772.8x2358 GDS       -0.03   -0.03    -0.74   -138.7   n/a      n/a      n/a
 route_04h ECO margin    full, 189k  3772.8x2358 GDS       -0.06   -0.14    -0.59   -143.4   n/a      n/a      n/a
 route_05 via resistance full, 189k  3772.8x2358 routed    -0.086  n/r      -0.09   -0.70    -0.107   -1.062   +0.093
+route_06 gate copies    full, 189k  3772.8x2358 GDS       +0.06   0.00     n/a     n/a      +0.041   0.00     +0.154
+route_06 trunk trial    full, 189k  3772.8x2358 routed    +0.06   0.00     n/a     n/a      n/a      n/a      n/a
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -92,4 +94,6 @@ route_04f latency asks  n/r       n/r          n/r         rejected
 route_04g select bufs   n/r       n/r          n/r         rejected
 route_04h ECO margin    n/r       n/r          n/r         rejected
 route_05 via resistance n/r       n/r          n/r         sign-off timing checks alone, skew 0.690 ns
+route_06 gate copies    8,480     0 sign-off   62.8%       whole run of 7bebcbe, skew 0.600 ns, 8,930 trunk exceptions
+route_06 trunk trial    n/r       0 router     n/r         trunks first, 4,378 trunk exceptions, skew 0.738, rejected
 ======================= ========= ============ =========== ===================================================
