@@ -9,11 +9,12 @@ Port behaviour is in doc/interface.rst and the decoding rules in
 doc/specification.rst. This note covers what the chip team needs to place,
 power, clock, reset and test the block.
 
-Figures name the run that made them. "Whole run" is the sign-off run from
-a clean checkout of commit d404b16 (runs/route_04_signoff.rst), and
-"route_05" is the layout of commit 14d7271
-(runs/route_05_via_resistance.rst). Both layouts come from the same
-netlist, so cell counts and scan chain lengths agree between them.
+Figures name the run that made them. "Whole run" is the sign-off run of
+route_06, the layout of commit 7bebcbe, from a clean checkout of that
+commit (runs/route_06_signoff.rst). "route_05" is the earlier layout of
+commit 14d7271 (runs/route_05_via_resistance.rst). Both layouts come
+from the same netlist, so cell counts and scan chain lengths agree
+between them.
 
 Outline and placement
 ---------------------
@@ -116,7 +117,7 @@ of the block add, so we share the limit as follows:
 ====== ============= ==========================================
 part   share         measured
 ====== ============= ==========================================
-block  0.5% (6 mV)   VSS 0.14% (1.72 mV), VDD 0.13% (1.6 mV),
+block  0.5% (6 mV)   VDD 0.28% (3.30 mV), VSS 0.17% (2.08 mV),
                      whole run
 chip   2.5% (30 mV)  not known yet
 ====== ============= ==========================================
@@ -125,8 +126,8 @@ The block's part runs from its TopMetal1 straps to the cells, and the
 chip's from the pads to those straps. The percentages are of the nominal
 1.2 V. Sign-off measured the block with ideal supplies on the 56 straps of
 each net, at the typical corner, with the activity of the testbench's
-sustained workload (440.8 mW, whole run). Glitch power was left out of
-that activity. The block's share leaves room for about three and a half
+sustained workload (441.4 mW, whole run). Glitch power was left out of
+that activity. The block's share leaves room for about 1.8
 times the measured drop, for activity that the workload does not show.
 
 Clocks
@@ -146,19 +147,18 @@ registers. For the chip's tree, each clock pin is therefore a sink with
 the insertion delay below, and the chip's registers next to the block
 should see their clock edge at the same time as the block's port
 registers do. These are sign-off's figures of the whole run, the same in
-both modes. They change with every layout and will be replaced after the
-next whole run.
+both modes. They change with every layout.
 
 ============ ============ ============ ============
 clock pin    slow (ns)    typical (ns) fast (ns)
 ============ ============ ============ ============
-``core_clk`` 2.337        1.501        1.021
-``axi_clk``  0.689        0.435        0.289
+``core_clk`` 2.237        1.438        0.977
+``axi_clk``  0.537        0.338        0.226
 ============ ============ ============ ============
 
 Inside the block, the port registers of each clock are within 0.16 ns
-of that mean at every corner (whole run, 120 core and 152 AXI port
-registers).
+of that mean at every corner (0.17 ns in the whole run; 120 core and 152
+AXI port registers).
 
 The budgets outside the block, with 0.19 ns of setup uncertainty and
 50 ps of hold uncertainty on top, are:
@@ -260,31 +260,20 @@ tested only through the decoder's own function.
 What is not signed off
 ----------------------
 
-The block is not signed off. Each open item stands in signoff/pending with
-its figure. At the time of writing those are:
+The block is not signed off. The whole run ended in SIGNOFF FAIL only
+because two pending rows (setup slack and the run record) had nothing left
+under them: setup is met at +0.041 ns, hold at +0.154 ns, and the record
+is written. With those rows removed, one more whole run is needed for
+SIGNOFF PASS. The open item in signoff/pending is:
 
 ======================== ================================ =================
 item                     figure                           run
 ======================== ================================ =================
-setup, slow corner       -0.107 ns, 19 endpoints (read    route_05, sign-off
-                         data of message SRAM 1)          timing checks
-run record               not written (needs a whole run   whole run
-                         with a record)
-clock skew, all sinks    0.690 ns against 0.6 ns          route_05
-end-of-life setup        -0.097 ns, 16 paths              route_05
-clock trunk report       9,416 of 27,055 segments off     route_05
-                         Metal4 and Metal5 or at single
-                         width
-cell count               189,115 against about 105,000    whole run
-                         (specification, Size)
+clock trunk report       8,930 of 37,982 segments are     whole run
+                         exceptions, most of them
+                         lateral runs on Metal2 and
+                         Metal3 at tree cells
 ======================== ================================ =================
 
-Two more rows concern the size: E stays at 3 for the throughput although
-E = 1 comes nearest 105,000 cells, and the locked cell setting of sign-off
-does not hold the design to the specification's size.
-
-The whole run itself ended in SIGNOFF FAIL with setup at -0.448 ns and
-six pins over the slew limit. Both were mended in route_05, but route_05
-has had only the timing checks of sign-off and the project's own
-checks, not a whole run. The insertion delays above and the IR drop
-are therefore figures of the whole run's layout, not of route_05.
+The clock skew over all sinks is met at 0.600 ns, exactly the limit, on
+the flow's extraction, so it leaves no margin.
