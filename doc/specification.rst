@@ -803,7 +803,10 @@ holds both via enclosures. Every other wire of a trunk, so also any
 lateral run on Metal1 to Metal3, must be on Metal4 or Metal5, at least
 0.40 um wide and at least 0.42 um from the nearest shape of another net
 on its layer (twice the default width of 0.20 um and twice the minimum
-spacing of 0.21 um).
+spacing of 0.21 um). Width is that of the drawn metal: a narrower piece of
+wire that lies wholly inside the net's double-width wires and the pads of
+the vias on them (the router's taper next to a via) adds no metal and is
+part of that wire, while any part of it outside them is an exception.
 
 Unit interfaces
 ---------------

@@ -509,6 +509,21 @@ def clusters(boxes):
     return list(groups.values())
 
 
+def covered(box, cover):
+    """True when the union of the cover boxes holds every point of box."""
+    x1, y1, x2, y2 = box
+    parts = [(max(a, x1), max(b, y1), min(c, x2), min(d, y2)) for a, b, c, d in cover
+             if a < x2 and c > x1 and b < y2 and d > y1]
+    xs = sorted({x1, x2} | {part[0] for part in parts} | {part[2] for part in parts})
+    ys = sorted({y1, y2} | {part[1] for part in parts} | {part[3] for part in parts})
+    for low_x, high_x in zip(xs, xs[1:]):
+        for low_y, high_y in zip(ys, ys[1:]):
+            if not any(part[0] <= low_x and high_x <= part[2] and part[1] <= low_y and high_y <= part[3]
+                       for part in parts):
+                return False
+    return True
+
+
 def bounding(boxes):
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
@@ -630,6 +645,7 @@ def report(arguments):
                 landing = limits[layer]["landing"]
                 groups.append({"layer": layer, "boxes": boxes, "access": None,
                                "wires": [items[m][1][1] for m in members if items[m][1][0] == "wire"],
+                               "pads": [items[m][0] for m in members if items[m][1][0] == "pad"],
                                "landing": landing > 0 and max(high_x - low_x, high_y - low_y) <= landing})
                 for member in members:
                     group_of[items[member][1]] = len(groups) - 1
@@ -679,10 +695,14 @@ def report(arguments):
 
         # Every wire piece in its class. A patch on a trunk layer takes the
         # width of a double-width wire that it touches, since it only fills a
-        # notch or an end of that wire.
+        # notch or an end of that wire. A narrower piece of wire (the router's
+        # taper next to a via) that lies wholly inside the double-width wires
+        # and the pads of the vias on them adds no metal, and is judged as
+        # the wire it lies in.
         for group in groups:
             wide = [shapes[wire][1] for wire in group["wires"] if shapes[wire][2] == "wire"
                     and shapes[wire][3] >= arguments.width_factor * limits[group["layer"]]["width"]]
+            outline = wide + [pad for pad in group["pads"] if any(touch(pad, other) for other in wide)]
             for wire in group["wires"]:
                 layer, box, kind, width = shapes[wire]
                 segment = {"net": name, "layer": layer, "box": box, "kind": kind, "width": width,
@@ -694,9 +714,13 @@ def report(arguments):
                     segment["reasons"].append("layer")
                 else:
                     segment["class"] = "trunk"
-                    filled = kind == "patch" and any(touch(box, other) for other in wide)
-                    if width < arguments.width_factor * limits[layer]["width"] and not filled:
-                        segment["reasons"].append("width")
+                    filled = kind == "patch" and any(touch(box, other) for other in wide) \
+                        or kind == "wire" and bool(wide) and covered(box, outline)
+                    if width < arguments.width_factor * limits[layer]["width"]:
+                        if not filled:
+                            segment["reasons"].append("width")
+                        else:
+                            segment["within"] = "patch" if kind == "patch" else "inside"
                 segments.append(segment)
 
     # First pass: trunk nets alone
@@ -862,7 +886,7 @@ def print_report(arguments, trunk_info, segments, accesses, unrouted, limits, mi
         print(f"{segment['net']:40s} {segment['class']:10s} {segment['layer']:8s} {segment['kind']:5s} "
               f"{um(segment['width']):6.3f} {spacing_text(segment):>7s} "
               f"{um(minimum_spacing(segment['layer'], segment['width'])):7.3f} {um(length(segment)):9.3f}  "
-              f"{where(segment['box'])}  {' '.join(segment['reasons'])}")
+              f"{where(segment['box'])}  {' '.join(segment['reasons']) or segment.get('within', '')}")
 
     print("")
     print("== Exceptions")
@@ -894,6 +918,12 @@ def print_report(arguments, trunk_info, segments, accesses, unrouted, limits, mi
                                                                    sorted(ending.items())))
     print(f"trunk wires on {'/'.join(arguments.layers)}: {by_class['trunk'][0]} segments, "
           f"{um(by_class['trunk'][1]):.1f} um, within the rule")
+    within = defaultdict(int)
+    for segment in segments:
+        if segment["class"] == "trunk" and "within" in segment:
+            within[segment["within"]] += 1
+    print(f"narrow pieces judged as the double-width wire they belong to: {within['patch']} patches touching one, "
+          f"{within['inside']} wire pieces lying wholly inside the wires and their via pads")
     exceptions = [segment for segment in segments if segment["class"] == "exception"]
     for reason in ("layer", "width", "spacing"):
         chosen = [segment for segment in exceptions if reason in segment["reasons"]]

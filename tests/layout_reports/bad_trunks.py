@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a routed DEF with three trunk faults, and the report lines that must flag them.
+"""Writes a copy of a routed DEF with four trunk faults, and the report lines that must flag them.
 
     bad_trunks.py LISTING GOOD BAD EXPECT
 """
@@ -89,9 +89,12 @@ def main():
             chosen["width"] = (net, layer, width, box, number)
         elif layer == "Metal5" and "spacing" not in chosen and horizontal and chosen["width"][0] != net:
             chosen["spacing"] = (net, layer, width, box, number)
-        if len(chosen) == 3:
+        elif layer == "Metal5" and "stub" not in chosen and horizontal and "spacing" in chosen \
+                and net not in (chosen["width"][0], chosen["spacing"][0]):
+            chosen["stub"] = (net, layer, width, box, number)
+        if len(chosen) == 4:
             break
-    if len(chosen) != 3:
+    if len(chosen) != 4:
         sys.exit(f"no trunk wire for each fault in {listing}: found {sorted(chosen)}")
 
     patterns = []
@@ -125,11 +128,22 @@ def main():
     patterns.append(pattern(f"EXCEPTION {net} Metal5 width {width / units:.3f} spacing {GAP:.3f} "
                             f"at {box_text(box)}: ") + ".*spacing")
 
+    # Narrow piece of wire that runs on past the end of a double-width
+    # Metal5 wire: only the part inside that wire is judged as the wire
+    net, layer, width, box, number = chosen["stub"]
+    x, y = box[2] - width // 2, (box[1] + box[3]) // 2
+    half = defaults["Metal5"] // 2
+    lines[number] = lines[number].rstrip().rstrip(";").rstrip() + "\n" + \
+        f"      NEW Metal5 TAPER ( {x} {y} ) ( {x + units} * )" + (" ;\n" if lines[number].rstrip().endswith(";") else "\n")
+    stub = (x - half, y - half, x + units + half, y + half)
+    patterns.append(pattern(f"EXCEPTION {net} Metal5 width {defaults['Metal5'] / units:.3f} spacing ") + r"\S+" +
+                    pattern(f" at {box_text(stub)}: width"))
+
     with open(bad, "w") as target:
         target.writelines(lines)
     with open(expect, "w") as target:
         target.write("\n".join(patterns) + "\n")
-    for fault in ("layer", "width", "spacing"):
+    for fault in ("layer", "width", "spacing", "stub"):
         net, layer, width, box, _ = chosen[fault]
         print(f"{fault}: {net} {layer} {box_text(box)}")
 
