@@ -7,9 +7,29 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 
+# The mode's constraints, with the clock ports left undriven: a driving cell
+# on a clock port would be counted into every arc of the model, and the
+# chip's own tree drives these pins
+set text [read [set file [open $::env(SDC)]]]
+close $file
+set driven {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
+if { [string first $driven $text] < 0 } {
+  puts "FAIL: no '$driven' in $::env(SDC)"
+  exit 1
+}
+set sdc [file rootname $::env(ARRIVALS)]_model.sdc
+set file [open $sdc w]
+puts -nonewline $file [string map [list $driven {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]}] $text]
+close $file
+
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    puts "clock port [get_full_name $source]: no driving cell"
+  }
+}
 
 set corner $::env(CORNER)
 if { $::env(MODEL) ne "" } {
