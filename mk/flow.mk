@@ -11,10 +11,11 @@ FLOW_FINAL_PICTURE ?= runs/final.png
 shrink_picture = convert $(1) -resize 700x -colors 128 PNG8:$(1)
 
 # The project's own variables given on make's command line (this file's, and
-# those of sign-off, CI, the reports and the hand-off) are not passed on to
+# those of sign-off, CI, the reports and the hand-off, and the ECO script,
+# which counts as a file of the ECO step) are not passed on to
 # the flow, so they stay out of its content stamps: a whole run with
 # SIGNOFF_RECORD=1 restarted the flow of a build made without it.
-MAKEOVERRIDES := $(filter-out FLOW_% SIGNOFF_% CI_% EOL_% HANDOFF_% KLAYOUT_% LAYOUT_% MODEL_% NETLIST_% THREADS,$(MAKEOVERRIDES))
+MAKEOVERRIDES := $(filter-out FLOW_% SIGNOFF_% CI_% EOL_% HANDOFF_% KLAYOUT_% LAYOUT_% MODEL_% NETLIST_% THREADS=% PNR_ECO_SCRIPT=%,$(MAKEOVERRIDES))
 
 FLOW_RESULTS = $(abspath $(FLOW_OUT))
 FLOW_STAMPS = $(FLOW_RESULTS)/stamps
