@@ -50,9 +50,14 @@ proc latest_register_clock { } {
 # On the routed tree, each read clock whose data misses the aim is made
 # earlier by the smallest step at hand: a buffer of its own fed from one
 # level up where it shares its leaf, else a larger driver, else the net one
-# level up if that stays within the skew window, else its capture registers
-# one buffer later. Returns the number of changes.
+# level up if that stays within the skew window, else, for a port whose data
+# misses setup itself, its capture registers one buffer later, once. That
+# last step makes the latest registers of the tree later by a buffer, so it
+# is kept for real misses: taken a second time for 2 ps short of the aim, it
+# put a port's capture registers 0.13 ns after every other register.
+# Returns the number of changes.
 set read_clock_eco_buffers 0
+set ::read_capture_delayed {}
 
 # Where the macro's clock can come no earlier, the registers that capture
 # its read data take theirs one buffer later, leaf by leaf. Returns the
@@ -154,7 +159,9 @@ proc raise_short_read_clocks { aim window } {
       odb::dbInst_destroy $driver_inst
       odb::dbNet_destroy $net
       puts [format "read clock of %s: slack %.3f ns, moved one level up" $name $slack]
-    } elseif { [delay_capture_clocks $inst $port] > 0 } {
+    } elseif { $slack < 0 && ![dict exists $::read_capture_delayed $name] \
+                 && [delay_capture_clocks $inst $port] > 0 } {
+      dict set ::read_capture_delayed $name 1
       puts [format "read clock of %s: slack %.3f ns, capture registers one buffer later" $name $slack]
     } else {
       puts [format "read clock of %s: slack %.3f ns, left as it is" $name $slack]
