@@ -58,6 +58,9 @@ proc latest_register_clock { } {
 # Returns the number of changes.
 set read_clock_eco_buffers 0
 set ::read_capture_delayed {}
+# The cell that delays capture registers; READ_CAPTURE_BUFFER names another
+# one for a trial
+set ::read_capture_buffer [expr { [info exists ::env(READ_CAPTURE_BUFFER)] ? $::env(READ_CAPTURE_BUFFER) : "sg13g2_buf_4" }]
 
 # Where the macro's clock can come no earlier, the registers that capture
 # its read data take theirs one buffer later, leaf by leaf. Returns the
@@ -80,7 +83,7 @@ proc delay_capture_clocks { inst port } {
   set added 0
   dict for {leaf_name clock_pins} $leaves {
     set index [incr ::read_clock_eco_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "read_capture_eco_${index}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::read_capture_buffer] "read_capture_eco_${index}_buffer"]
     set net [odb::dbNet_create $block "read_capture_eco_${index}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$block findNet $leaf_name]
