@@ -119,7 +119,7 @@ flow's settings, and the capture delay cell can be named for a trial
 SRAM read clocks and their capture registers fed from one branch, so
 that the read lead no longer sets the earliest sink of the whole tree.
 
-Reproduction: the flow of commit 2f2c08e from route_06's clock tree
+Reproduction: the flow of commit 93fcbd7 from route_06's clock tree
 database, with ``TRUNK_LAYERS_TCL`` and ``PRE_DETAIL_ROUTE_TCL`` set to
 tools/trunk_layers.tcl and tools/trunk_first.tcl as tools/README.rst
 shows (route_07a without ``-no_timing``), and ``READ_CAPTURE_BUFFER`` for
