@@ -9,12 +9,13 @@ Port behaviour is in doc/interface.rst and the decoding rules in
 doc/specification.rst. This note covers what the chip team needs to place,
 power, clock, reset and test the block.
 
-Figures name the run that made them. "Whole run" is the sign-off run of
-route_06, the layout of commit 7bebcbe, from a clean checkout of that
-commit (runs/route_06_signoff.rst). "route_05" is the earlier layout of
-commit 14d7271 (runs/route_05_via_resistance.rst). Both layouts come
-from the same netlist, so cell counts and scan chain lengths agree
-between them.
+Figures name the run that made them. "Whole run" is the whole sign-off
+run of route_06, the layout handed over, from a clean checkout of commit
+c9800a1 (runs/route_06_release.rst); the earlier whole run of the same
+layout at commit 7bebcbe (runs/route_06_signoff.rst) gave the same
+figures. "route_05" is the earlier layout of commit 14d7271
+(runs/route_05_via_resistance.rst). Both layouts come from the same
+netlist, so cell counts and scan chain lengths agree between them.
 
 Outline and placement
 ---------------------
@@ -156,6 +157,15 @@ clock pin    slow (ns)    typical (ns) fast (ns)
 ``axi_clk``  0.537        0.338        0.226
 ============ ============ ============ ============
 
+Sign-off times these with the ``sg13g2_buf_4`` that drives every input
+in the block's constraints, the clock pins too. The hand-off SDC and the
+Liberty models count from a clock pin with no driver, since the chip's
+own tree drives it, and from the mean over the port registers that
+``make handoff`` reads on the hand-off SPEF: for route_06 that mean is
+2.229 ns (``core_clk``) and 0.418 ns (``axi_clk``) at the slow corner,
+and 0.941 and 0.188 ns at the fast corner (commit 35662ad). The chip's
+tree should take the hand-off SDC's figures, which belong to the views.
+
 Inside the block, the port registers of each clock are within 0.16 ns
 of that mean at every corner (0.17 ns in the whole run; 120 core and 152
 AXI port registers).
@@ -257,23 +267,27 @@ pins                    tied to
 The chip therefore has no BIST access to these memories. They can be
 tested only through the decoder's own function.
 
-What is not signed off
-----------------------
+What is open
+------------
 
-The block is not signed off. The whole run ended in SIGNOFF FAIL only
-because two pending rows (setup slack and the run record) had nothing left
-under them: setup is met at +0.041 ns, hold at +0.154 ns, and the record
-is written. With those rows removed, one more whole run is needed for
-SIGNOFF PASS. The open item in signoff/pending is:
+The block is signed off by the sign-off command: the whole run ended in
+SIGNOFF PASS. It is not complete against the requirements, since the
+project's own clock trunk report fails. The open item in signoff/pending
+is:
 
 ======================== ================================ =================
 item                     figure                           run
 ======================== ================================ =================
-clock trunk report       8,930 of 37,982 segments are     whole run
-                         exceptions, most of them
-                         lateral runs on Metal2 and
-                         Metal3 at tree cells
+clock trunk report       8,249 of 37,982 segments are     whole run, report
+                         exceptions: one-track lateral    of commit c967fb5
+                         runs on Metal3 and Metal2 at
+                         pin accesses, and default-width
+                         tapers where a trunk passes a
+                         pin access
 ======================== ================================ =================
 
-The clock skew over all sinks is met at 0.600 ns, exactly the limit, on
-the flow's extraction, so it leaves no margin.
+For the chip this means that parts of the block's clock nets are drawn at
+single width or on Metal2 and Metal3 near the tree cells; the timing,
+slew and skew figures above are those of the layout as drawn. The clock
+skew over all sinks is met at 0.600 ns, exactly the limit, on the flow's
+extraction, so it leaves no margin.
