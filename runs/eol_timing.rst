@@ -129,3 +129,9 @@ At the fast corner the report reads 0.010 ns less hold than sign-off
 (+0.145 against +0.154 ns). In the make run itself the report came
 before the repeated sign-off run and read the flow's extraction; it
 passed there as well.
+
+The whole run of c9800a1 (runs/route_06_release.rst) made the same
+layout, and its ``make eol-timing`` read that run's sign-off extractions
+at both corners, in order this time (sign-off first, then the report).
+Every figure of the table above came out the same, and every mode and
+corner passed.
