@@ -165,4 +165,9 @@ test-handoff: handoff
 	  NETLIST=$(HANDOFF_DIR)/pujili_ldpc.v SPEF= SDC=$(HANDOFF_TEST)/pujili_ldpc_func.sdc \
 	  INSTANCES=$(HANDOFF_WORK)/instances.txt KIND=logical \
 	  && timeout $(HANDOFF_TIMEOUT) $(FLOW_PNR) -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff/read_netlist.tcl,CLK_missing)
+	@sed '/^set_driving_cell/d' constraints/pujili_ldpc_func.sdc > $(HANDOFF_TEST)/undriven.sdc
+	$(call handoff_must_fail,timing-model,$(handoff_settings) && export LIB_FILES="$$SLOW_LIB_FILES" \
+	  DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF_DIR)/pujili_ldpc_slow.spef SDC=$(HANDOFF_TEST)/undriven.sdc \
+	  CORNER=slow MODEL= ARRIVALS=$(HANDOFF_TEST)/arrivals.txt \
+	  && timeout $(HANDOFF_TIMEOUT) $(FLOW_PNR) -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff/timing_model.tcl,^FAIL: no .set_driving_cell)
 	@rm -f $(HANDOFF_TEST)/*.lef $(HANDOFF_TEST)/*.lib

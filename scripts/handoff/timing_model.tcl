@@ -4,12 +4,10 @@
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-
-# The mode's constraints, with the clock ports left undriven: a driving cell
-# on a clock port would be counted into every arc of the model, and the
-# chip's own tree drives these pins
+# The mode's constraints, with the clock ports left undriven, since the
+# chip's own tree drives these pins: a driving cell there would add its
+# delay to the clock arrivals that the hand-off SDC counts from, while the
+# model's arcs start at the pin
 set text [read [set file [open $::env(SDC)]]]
 close $file
 set driven {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
@@ -21,6 +19,9 @@ set sdc [file rootname $::env(ARRIVALS)]_model.sdc
 set file [open $sdc w]
 puts -nonewline $file [string map [list $driven {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]}] $text]
 close $file
+
+read_db $::env(DATABASE)
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc $sdc
