@@ -189,3 +189,72 @@ proc report_read_clock_leads { } {
   puts [format "worst read data slack %.3f ns" $worst]
   return $worst
 }
+
+# Skew at the late end of the routed tree: the leaf drivers of the registers
+# within a window of the latest one take the next larger buffer, which
+# shortens their own delay and sharpens their edge. Leaves made for the SRAM
+# read clocks and their capture registers keep their size, since their delay
+# is set on purpose. Returns the number of drivers changed.
+proc trim_latest_leaves { window } {
+  set db [ord::get_db]
+  set arrivals {}
+  set latest 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" } {
+      continue
+    }
+    lappend arrivals [list $pin $arrival]
+    if { $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers {}
+  set kept {}
+  foreach item $arrivals {
+    lassign $item pin arrival
+    if { $arrival < $latest - $window } {
+      continue
+    }
+    set term [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $term eq "" || $term eq "NULL" || [$term getNet] eq "NULL" } {
+      continue
+    }
+    set register [$term getInst]
+    # a register that captures SRAM read data keeps its leaf
+    set data [$register findITerm D]
+    if { $data ne "NULL" && [$data getNet] ne "NULL" } {
+      set source [[$data getNet] getFirstOutput]
+      if { $source ne "NULL" && [[[$source getInst] getMaster] isBlock] } {
+        dict set kept [[[$term getNet] getFirstOutput] getInst] 1
+        continue
+      }
+    }
+    set driver [[$term getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { [string match read_capture_eco_* $name] || [string match read_clock_eco_* $name] \
+           || [string match sram_read_clock_* $name] } {
+      continue
+    }
+    if { [dict exists $larger [[$inst getMaster] getName]] } {
+      dict set drivers $name $inst
+    }
+  }
+  dict for {name inst} $drivers {
+    if { [dict exists $kept $inst] } {
+      dict unset drivers $name
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster [dict get $larger $master]]
+    puts [format "latest leaf %s: %s to %s" $name $master [dict get $larger $master]]
+  }
+  puts [format "latest register clock %.3f ns; %d leaf drivers within %.3f ns made larger" $latest [dict size $drivers] $window]
+  return [dict size $drivers]
+}
