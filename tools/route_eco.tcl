@@ -30,6 +30,16 @@ for { set round 1 } { $round <= 4 } { incr round } {
   puts "read clocks, round $round: [follow_edits -detailed -extract_args $eco_extraction]"
   report_read_clock_leads
 }
+# Skew at the late end: larger leaf drivers for the latest registers
+if { [info exists ::env(SKEW_TRIM_WINDOW)] } {
+  for { set round 1 } { $round <= 2 } { incr round } {
+    if { [trim_latest_leaves $::env(SKEW_TRIM_WINDOW)] == 0 } {
+      break
+    }
+    puts "latest leaves, round $round: [follow_edits -detailed -extract_args $eco_extraction]"
+    report_read_clock_leads
+  }
+}
 global_route -end_incremental
 
 # Where some ends cannot meet the margin, the others are still repaired
