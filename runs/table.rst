@@ -71,6 +71,9 @@ route_07a capture rule  full, 189k  3772.8x2358 routed    +0.06   0.00     n/a  
 route_07b no timing     full, 189k  3772.8x2358 routed    +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 route_07c capture b16   full, 189k  3772.8x2358 routed    +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 route_07d capture b8    full, 189k  3772.8x2358 routed    +0.03   0.00     n/a     n/a      n/a      n/a      n/a
+route_08a trim 06       full, 189k  3772.8x2358 routed    +0.05   0.00     n/a     n/a      n/a      n/a      n/a
+route_08b trim 07d      full, 189k  3772.8x2358 routed    +0.03   0.00     n/a     n/a      n/a      n/a      n/a
+route_08c wide trim     full, 189k  3772.8x2358 routed    +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -106,4 +109,7 @@ route_07a capture rule  8,967     0 router     63%         3,160 trunk exception
 route_07b no timing     8,967     0 router     63%         3,050 trunk exceptions, skew 0.613 ns, rejected
 route_07c capture b16   8,967     0 router     63%         3,054 trunk exceptions, skew 0.615 ns, rejected
 route_07d capture b8    8,967     0 router     63%         2,994 trunk exceptions, skew 0.610 ns, rejected
+route_08a trim 06       8,480     n/r          n/r         route_06 with the latest leaves larger, skew 0.593 ns, not kept
+route_08b trim 07d      8,967     n/r          n/r         route_07d with the latest leaves larger, 3,038 trunk exceptions, skew 0.597 ns, not kept
+route_08c wide trim     8,967     n/r          n/r         99 leaves larger, skew 0.610 ns, rejected
 ======================= ========= ============ =========== ===================================================
