@@ -107,5 +107,31 @@ which is what the same layout should give.
 Release run
 -----------
 
-``signoff run signoff/pujili_ldpc.toml --release`` on the same checkout
-and build: see below.
+``signoff run signoff/pujili_ldpc.toml --release --out
+build/signoff_release -j 6`` started on the same checkout and build right
+after the whole run. The kernel killed it for want of memory after 34
+minutes (exit status 137), because trial layout runs of
+runs/route_08_skew_trim.rst and their reports ran on the machine beside
+it. It gave no verdict. Its checks up to then had passed:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 36 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  coverage     3 of 3 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 158 s
+   PASS  antenna      1 of 1 items passed, 325 s
+   PASS  equiv        6 of 6 items passed, 346 s
+   PASS  gatesim      24 of 24 items passed, 642 s
+   PASS  crossings    5 of 5 items passed, 647 s
+   PASS  rtl          6 of 6 items passed, 777 s
+   PASS  mutants      2 of 2 items passed, 858 s
+
+It was not started again: a release run takes over two hours alone, and
+there was no room for it before this release was handed over. The
+release run is still to be made, on this build or a later one, with
+nothing else running.
