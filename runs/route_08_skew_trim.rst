@@ -66,8 +66,18 @@ held to Metal4 and Metal5 and 63% fewer trunk exceptions than route_06.
 A wide one does not: in route_08c the 99 larger leaves loaded their
 parent buffers, and the branches behind those parents (column 3) became
 the latest, so the skew returned to 0.610 ns. The margins of route_08b
-are thin: 3 ps of skew, and setup +0.03 ns in the flow, where sign-off
-has read about 0.02 ns less than the flow.
+are thin: 3 ps of skew, and setup +0.03 ns in the flow, which sign-off
+read as +0.024 ns (below).
+
+Sign-off timing of route_08b
+----------------------------
+
+``signoff run --only slack,electrical,clocks`` ran on route_08b's final
+DEF (a checkout of commit 1e827e4 whose build folder held that layout and
+the netlist of the whole run of c9800a1). Its slack and electrical checks
+passed: setup +0.024 ns at the slow corner (route_06: +0.041 ns from the
+same report of its whole run), hold +0.175 ns at the fast corner,
+19 of 19 electrical items. Its clocks check had not ended after 70 minutes, when this record was written, so its result is not known.
 
 Outcome
 -------
