@@ -107,31 +107,67 @@ which is what the same layout should give.
 Release run
 -----------
 
-``signoff run signoff/pujili_ldpc.toml --release --out
+First attempt: ``signoff run signoff/pujili_ldpc.toml --release --out
 build/signoff_release -j 6`` started on the same checkout and build right
 after the whole run. The kernel killed it for want of memory after 34
 minutes (exit status 137), because trial layout runs of
 runs/route_08_skew_trim.rst and their reports ran on the machine beside
-it. It gave no verdict. Its checks up to then had passed:
+it. It gave no verdict; its 14 checks up to then had passed.
+
+Second attempt, the release run of record: ``signoff run
+signoff/pujili_ldpc.toml --release --out build/signoff_release -j 5`` on
+the same checkout (c9800a1) and build folder as the whole run, with
+nothing else running on the machine. It took 9,806 s (2 h 43 min); its
+largest process held 21.2 GB. Verdict as it came out:
 
 ::
 
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        16 of 16 items passed, 36 s
-   PASS  size         2 of 2 items passed, 39 s
-   PASS  coverage     3 of 3 items passed, 54 s
-   PASS  structure    7 of 7 items passed, 158 s
-   PASS  antenna      1 of 1 items passed, 325 s
-   PASS  equiv        6 of 6 items passed, 346 s
-   PASS  gatesim      24 of 24 items passed, 642 s
-   PASS  crossings    5 of 5 items passed, 647 s
-   PASS  rtl          6 of 6 items passed, 777 s
-   PASS  mutants      2 of 2 items passed, 858 s
+   PASS  bench        16 of 16 items passed, 48 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  coverage     3 of 3 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 147 s
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  rtl          6 of 6 items passed, 796 s
+   PASS  gatesim      24 of 24 items passed, 903 s
+   PASS  drc          3 of 3 items passed, 2416 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 2532 s
+   PASS  placement    3 of 3 items passed, 2767 s
+   PASS  lvs          11 of 11 items passed, 3676 s
+   PASS  electrical   19 of 19 items passed, 4509 s
+   PASS  parasitics   3 of 3 items passed, 4513 s
+   PASS  slack        39 of 39 items passed, 4528 s
+   PASS  corners      12 of 12 items passed, 4528 s
+   PASS  power        4 of 4 items passed, 4711 s
+   PASS  antenna      1 of 1 items passed, 4894 s
+   PASS  grid         7 of 7 items passed, 5046 s
+   PASS  crossings    5 of 5 items passed, 5221 s
+   PASS  ir           2 of 2 items passed, 7058 s
+   PASS  macros       11 of 11 items passed, 7061 s
+   PASS  exceptions   3 of 3 items passed, 8709 s
+   PASS  constrained  19 of 19 items passed, 8711 s
+   PASS  clocks       16 of 16 items passed, 8711 s
+   PASS  sdc          23 of 23 items passed, 8711 s
+   PASS  routing      6 of 6 items passed, 9788 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=441.36 period_ns=6.43 setup_slack_ns=0.040672
+            hold_slack_ns=0.15448 timed_endpoints=1.1956e+05 ...
+   SIGNOFF PASS pujili_ldpc: 31 passed; not applicable: frozen, levels, faults
 
-It was not started again: a release run takes over two hours alone, and
-there was no room for it before this release was handed over. The
-release run is still to be made, on this build or a later one, with
-nothing else running.
+The release run passes, and its record check finds the committed
+runs/signoff.csv equal to this build's figures (18 of 18 items). Two of
+its notes say what it did not judge: the DRC of a release of this size
+leaves out the kit's extra rules and the density rules, and the routing
+check held the nets with a non-default rule (the clock trunks) to the
+LEF's spacing, not to their double spacing. The trunks' own rule is the
+project's trunk report, which fails (8,249 exceptions, above). The
+project's own checks were not run again by the release run.

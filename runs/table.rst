@@ -104,7 +104,7 @@ route_04h ECO margin    n/r       n/r          n/r         rejected
 route_05 via resistance n/r       n/r          n/r         sign-off timing checks alone, skew 0.690 ns
 route_06 gate copies    8,480     0 sign-off   62.8%       whole run of 7bebcbe, skew 0.600 ns, 8,930 trunk exceptions
 route_06 trunk trial    n/r       0 router     n/r         trunks first, 4,378 trunk exceptions, skew 0.738, rejected
-route_06 c9800a1 run    8,480     0 sign-off   62.8%       whole run of c9800a1, SIGNOFF PASS, skew 0.600 ns, 8,249 trunk exceptions
+route_06 c9800a1 run    8,480     0 sign-off   62.8%       whole run of c9800a1, SIGNOFF PASS, release run SIGNOFF PASS, skew 0.600 ns, 8,249 trunk exceptions
 route_07a capture rule  8,967     0 router     63%         3,160 trunk exceptions, skew 0.614 ns, rejected
 route_07b no timing     8,967     0 router     63%         3,050 trunk exceptions, skew 0.613 ns, rejected
 route_07c capture b16   8,967     0 router     63%         3,054 trunk exceptions, skew 0.615 ns, rejected
