@@ -271,7 +271,8 @@ What is open
 ------------
 
 The block is signed off by the sign-off command: the whole run ended in
-SIGNOFF PASS. It is not complete against the requirements, since the
+SIGNOFF PASS, and so did the release run (``signoff run --release``) on
+the same build. It is not complete against the requirements, since the
 project's own clock trunk report fails. The open item in signoff/pending
 is:
 
