@@ -77,7 +77,15 @@ DEF (a checkout of commit 1e827e4 whose build folder held that layout and
 the netlist of the whole run of c9800a1). Its slack and electrical checks
 passed: setup +0.024 ns at the slow corner (route_06: +0.041 ns from the
 same report of its whole run), hold +0.175 ns at the fast corner,
-19 of 19 electrical items. Its clocks check had not ended after 70 minutes, when this record was written, so its result is not known.
+19 of 19 electrical items. Its clocks check had not ended after 70 minutes, when it was stopped.
+
+``signoff run signoff/pujili_ldpc.toml --only clocks`` then ran alone on a
+checkout of commit 58744d0 whose build folder held route_08b's final DEF
+and the synthesis netlist of the whole run of c9800a1: clocks passed, 16
+of 16 items, in 76 minutes; sign-off's clock skew figure is 0.422 ns
+(route_06: 0.450 ns in its whole run) and its port skew 0.149 ns. The
+project's own figure over all sinks stays 0.597 ns (above), which is the
+one held to the limit of 0.6 ns.
 
 Outcome
 -------
