@@ -1,5 +1,5 @@
 Skew at the late end of the routed tree (route_08 trials)
-========================================================
+=========================================================
 
 The third trunk attempt (runs/route_07_trunk_attempts.rst) failed only on
 the clock skew over all sinks, 0.610 to 0.615 ns against the limit of
