@@ -23,6 +23,10 @@ PNR_FLOW_SETTINGS = 'CTS_ARGS=-sink_clustering_size 8 -max_skew 0.1 -max_slew 0.
 # Timing repair on the routed layout, a step of its own after the fill cells
 PNR_ECO_SCRIPT = tools/route_eco.tcl
 
+# Clock trunk ECO after it (flow setting TRUNK_ECO=1): the rewritten layout is
+# read back, checked with the router's rule and wiring checks, and saved
+PNR_TRUNK_ECO_SCRIPT = tools/trunk_eco.tcl
+
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
