@@ -27,7 +27,7 @@ FLOW_VARIABLES = $(FLOW_RESULTS)/objects/vars.sh
 # lists name the results that exist so far, and are left out.
 FLOW_STAMP = python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
 	--catalogue $(FLOW_HOME)/scripts/variables.yaml --ignore DESIGN_CONFIG PNR_FLOW_SETTINGS RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V \
-	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_ECO_TCL=eco READ_CAPTURE_BUFFER=eco SKEW_TRIM_WINDOW=eco CLOCK_TRUNKS_TCL=cts,grt,route \
+	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_ECO_TCL=eco READ_CAPTURE_BUFFER=eco SKEW_TRIM_WINDOW=eco CLOCK_TRUNKS_TCL=cts,grt,route TRUNK_ECO=trunks \
 	  TRUNK_LAYERS_TCL=grt
 flow_settings = eval "$$(grep -E '^export ($(1))=' $(FLOW_VARIABLES))"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -119,7 +119,39 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco
 	  ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_OUTPUT=$@ > /dev/null
 	@grep -E 'worst slack|worst read data slack|tns' $(FLOW_RESULTS)/logs/5_4_eco.log
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+# Clock trunk ECO, where the flow setting TRUNK_ECO is 1 (off by default): the
+# trunk report's session names the trunk nets of the routed layout,
+# scripts/trunk_fix.py widens their tapers and stacks their pin accesses in
+# the DEF, and the layout is read back only if the router's rule and wiring
+# checks find nothing in it. Without the setting the step takes the ECO's
+# database as it is.
+TRUNK_ECO_WORK = $(FLOW_RESULTS)/objects/trunk_eco
+TRUNK_ECO_LOG = $(FLOW_RESULTS)/logs/5_5_trunks.log
+
+$(FLOW_STAMPS)/5_5_trunks: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_VARIABLES) FORCE
+	@$(FLOW_STAMP) --stage trunks \
+	  --files $(FLOW_RESULTS)/5_4_eco.odb flow/write_def.tcl scripts/trunk_report.tcl scripts/trunk_segments.py \
+	    scripts/trunk_fix.py constraints/pujili_ldpc_func.sdc $(PNR_TRUNK_ECO_SCRIPT) --out $@
+
+$(FLOW_RESULTS)/5_5_trunks.odb: $(FLOW_STAMPS)/5_5_trunks
+	@$(call flow_settings,TRUNK_ECO|TECH_LEF|SC_LEF|ADDITIONAL_LEFS|SLOW_LIB_FILES) \
+	  && if [ "$$TRUNK_ECO" != 1 ]; then cp $(FLOW_RESULTS)/5_4_eco.odb $@; exit 0; fi \
+	  && export TECH_LEF SC_LEF ADDITIONAL_LEFS && rm -rf $(TRUNK_ECO_WORK) && mkdir -p $(TRUNK_ECO_WORK) \
+	  && { DATABASE=$(FLOW_RESULTS)/5_4_eco.odb DEF=$(TRUNK_ECO_WORK)/routed.def \
+	      $(FLOW_PNR) -no_splash -exit flow/write_def.tcl \
+	    && LIB_FILES="$$SLOW_LIB_FILES" MODE=func CORNER=slow DEF=$(TRUNK_ECO_WORK)/routed.def \
+	      SDC=constraints/pujili_ldpc_func.sdc TRUNK_NETS=$(TRUNK_ECO_WORK)/trunk_nets.txt \
+	      $(FLOW_PNR) -no_splash -exit scripts/trunk_report.tcl \
+	    && python3 scripts/trunk_fix.py --def $(TRUNK_ECO_WORK)/routed.def \
+	      --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --nets $(TRUNK_ECO_WORK)/trunk_nets.txt \
+	      --out $(TRUNK_ECO_WORK)/trunks.def \
+	    && TRUNK_ECO_DEF=$(TRUNK_ECO_WORK)/trunks.def TRUNK_ECO_DRC=$(TRUNK_ECO_WORK)/rule_check.rpt \
+	      TRUNK_ECO_THREADS=$(FLOW_THREADS) TRUNK_ECO_OUTPUT=$@.tmp \
+	      $(FLOW_PNR) -no_splash -exit $(PNR_TRUNK_ECO_SCRIPT); } > $(TRUNK_ECO_LOG) 2>&1 \
+	  && mv $@.tmp $@ && grep -E '^(trunk ECO|stack skipped|taper skipped)' $(TRUNK_ECO_LOG) \
+	  || { echo "trunk ECO failed, see $(TRUNK_ECO_LOG)"; grep -E '^FAIL' $(TRUNK_ECO_LOG); exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_trunks.odb
 	cp $< $@
 	$(ORFS) do-5_route.sdc
 

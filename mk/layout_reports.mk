@@ -156,6 +156,17 @@ test-layout-reports:
 	  else \
 	    echo "trunk-report-unparsed: exit status $$status, no verdict on the unread via in $$log"; exit 1; \
 	  fi
+	python3 tests/layout_reports/bad_layout.py open-trunk $(LAYOUT_DEF) $(LAYOUT_TEST)/open_trunk.def
+	@$(layout_settings) && log=$(LAYOUT_TEST)/trunk-eco-open.log; rm -f $(LAYOUT_TEST)/open_trunk.odb; \
+	  TRUNK_ECO_DEF=$(LAYOUT_TEST)/open_trunk.def TRUNK_ECO_DRC=$(LAYOUT_TEST)/open_trunk_rules.rpt \
+	    TRUNK_ECO_THREADS=$(FLOW_THREADS) TRUNK_ECO_OUTPUT=$(LAYOUT_TEST)/open_trunk.odb \
+	    timeout $(LAYOUT_TIMEOUT) $(FLOW_PNR) -no_splash -exit $(PNR_TRUNK_ECO_SCRIPT) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL: the trunk ECO left faults' $$log && [ ! -e $(LAYOUT_TEST)/open_trunk.odb ]; then \
+	    echo "trunk-eco-open: failed as it must (exit status $$status)"; grep -E '^(trunk ECO|FAIL)' $$log; \
+	  else \
+	    echo "trunk-eco-open: exit status $$status, no verdict on the open trunk in $$log"; exit 1; \
+	  fi
 	$(call layout_must_fail,eol-timing,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_SPEF),$(LAYOUT_TEST)/period.sdc,^FAIL: core_clk: [0-9]+ setup violation)
 	sed -e 's/^set_timing_derate -late -cell_delay .*/set_timing_derate -late -cell_delay 1.05/' constraints/pujili_ldpc_func.sdc > $(LAYOUT_TEST)/fresh.sdc
 	$(call layout_must_fail,eol-timing-fresh,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_SPEF),$(LAYOUT_TEST)/fresh.sdc,^FAIL: late cell derate 1.050 is below)

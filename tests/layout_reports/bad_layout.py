@@ -6,6 +6,7 @@
 weak-root  the buffer that the core_clk port drives becomes a sg13g2_buf_1 (DEF)
 unrouted   the wires of every net taken out, as before routing (DEF)
 period     core_clk at 2.0 ns (SDC)
+open-trunk the first via up to Metal4 of the first clock trunk net taken out (DEF)
 """
 import re
 import sys
@@ -31,6 +32,13 @@ def unrouted(text):
     return text[:start] + nets + text[end:]
 
 
+def open_trunk(text):
+    match = re.search(r"NONDEFAULTRULE clock_trunk[^;]*?\n( +NEW Metal3 (?:TAPER )?\( \d+ \d+ \) Via3_\w+ *)\n", text)
+    if not match:
+        sys.exit("no via up to Metal4 on a clock trunk net")
+    return text[:match.start(1)] + text[match.end(1) + 1:]
+
+
 def period(text):
     text, count = re.subn(r"(create_clock -name core_clk -period )[\d.]+ -waveform \{0 [\d.]+\}",
                           r"\g<1>2.0 -waveform {0 1.0}", text)
@@ -40,7 +48,7 @@ def period(text):
 
 
 def main():
-    faults = {"weak-root": weak_root, "unrouted": unrouted, "period": period}
+    faults = {"weak-root": weak_root, "unrouted": unrouted, "period": period, "open-trunk": open_trunk}
     fault, good, bad = sys.argv[1:4]
     if fault not in faults:
         sys.exit(f"unknown fault {fault}")
