@@ -17,8 +17,11 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null)
 # the registers' skew to 0.1 ns and their clock slew to 0.14 ns at the slow
 # corner (about 0.11 ns at the typical one), with fanout 8
 # at the leaves, and the small axi_clk tree waits for the core_clk tree, since
-# the two clocks are synchronous and data crosses between them.
-PNR_FLOW_SETTINGS = 'CTS_ARGS=-sink_clustering_size 8 -max_skew 0.1 -max_slew 0.14 -latency_for_inputs trees'
+# the two clocks are synchronous and data crosses between them. The clock
+# trunks are held to Metal4 and Metal5 in global routing and routed first,
+# without timing, in detailed routing (README.rst).
+PNR_FLOW_SETTINGS = 'CTS_ARGS=-sink_clustering_size 8 -max_skew 0.1 -max_slew 0.14 -latency_for_inputs trees' \
+	TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl PRE_DETAIL_ROUTE_TCL=$(CURDIR)/tools/trunk_first.tcl
 
 # Timing repair on the routed layout, a step of its own after the fill cells
 PNR_ECO_SCRIPT = tools/route_eco.tcl
