@@ -87,6 +87,14 @@ export CLOCK_TRUNKS_TCL = $(LAYOUT_DIR)/clock_trunks.tcl
 # SRAM read clock taps, set after the tree and checked again after routing
 export CLOCK_TAPS_TCL = $(LAYOUT_DIR)/clock_taps.tcl
 export READ_CLOCK_ECO_TCL = $(LAYOUT_DIR)/read_clock_eco.tcl
+# Routed ECO (runs/route_08_skew_trim.rst, runs/route_09_trunk_eco.rst): a
+# sg13g2_buf_8 delays the capture registers of a read port that misses setup,
+# the leaf drivers of registers within 0.03 ns of the latest take the next
+# larger buffer, and the clock trunk ECO widens the trunks' tapers and stacks
+# their pin accesses (step 5_5_trunks in mk/flow.mk)
+export READ_CAPTURE_BUFFER ?= sg13g2_buf_8
+export SKEW_TRIM_WINDOW ?= 0.03
+export TRUNK_ECO ?= 1
 export PROJECT_SDC = $(SDC_FILE)
 
 # Filler: decap cells break rule M1.b before detailed routing
