@@ -333,12 +333,32 @@ def fix(arguments):
             bridge = (low - half, y - half, high + half, y + half)
             new_lines = None
             wide_spacing = rule_spacing("Metal4", wide["Metal4"])
+            # A Metal4 wire of the net along the same row: the piece is made
+            # by moving that wire's end, never laid over it
+            along = [number for number, element in on_layer["Metal4"] if element[4] == "wire"
+                     and element[5][1] == y == element[5][3]
+                     and min(element[5][0], element[5][2]) < high and max(element[5][0], element[5][2]) > low]
             if index.clear("Metal4", bridge, name, trunk_gap["Metal4"]) \
-                    and not index.notch("Metal4", bridge, name, wide_spacing):
+                    and not index.notch("Metal4", bridge, name, wide_spacing) and not along:
                 new_lines = [f"{indent}NEW Metal4 ( {x} {y} ) ( {xt} * )"]
                 new_shapes = [("Metal4", bridge), ("Metal4", via3_box)]
                 kind = "stack on Metal4"
                 removed = []
+            elif index.clear("Metal4", bridge, name, trunk_gap["Metal4"]) \
+                    and not index.notch("Metal4", bridge, name, wide_spacing) and len(along) == 1 \
+                    and not elements[along[0]][3] and touches_point(elements[along[0]], xt, y):
+                # The wire takes in the whole run, and keeps its own span
+                element = elements[along[0]]
+                first = min(x, element[5][0], element[5][2])
+                last = max(x, element[5][0], element[5][2])
+                edits[along[0]] = f"{element[0]}{element[1]}Metal4 ( {first} {y} ) ( {last} * )"
+                new_lines = []
+                new_shapes = [("Metal4", bridge), ("Metal4", via3_box)]
+                kind = "stack on Metal4"
+                removed = []
+            elif along:
+                counts["stack skipped: a Metal4 wire of the net lies along the run"] += 1
+                continue
             else:
                 # Second choice, for a trunk on Metal5: up to Metal5 on the pin's
                 # stack, the trunk's end moved along the run onto it
