@@ -125,3 +125,8 @@ tools/trunk_layers.tcl and tools/trunk_first.tcl as tools/README.rst
 shows (route_07a without ``-no_timing``), and ``READ_CAPTURE_BUFFER`` for
 route_07c and route_07d; then ``make clock-tree-report trunk-report``
 with the same ``FLOW_OUT``.
+
+Later: from commit 87987c6 on the trunk hooks are in the router's flow
+settings, with the leaf trim of runs/route_08_skew_trim.rst that meets the
+skew limit, and a fourth attempt edits the routed trunks
+(runs/route_09_trunk_eco.rst).

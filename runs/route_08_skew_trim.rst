@@ -100,3 +100,7 @@ Reproduction: the flow of the commit that adds this record, from route_06's
 clock tree database (route_08a) or from route_07d's routed database
 (route_08b, route_08c), with ``SKEW_TRIM_WINDOW`` among the flow settings
 on make's command line, as tools/README.rst shows for the trunk hooks.
+
+Later: route_08b with the clock trunk ECO became route_09, the layout of
+the flow's defaults from commit 457ab14 on, and had a whole run
+(runs/route_09_trunk_eco.rst, runs/route_09_signoff.rst).
