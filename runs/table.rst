@@ -74,6 +74,8 @@ route_07d capture b8    full, 189k  3772.8x2358 routed    +0.03   0.00     n/a  
 route_08a trim 06       full, 189k  3772.8x2358 routed    +0.05   0.00     n/a     n/a      n/a      n/a      n/a
 route_08b trim 07d      full, 189k  3772.8x2358 routed    +0.03   0.00     n/a     n/a      n/a      n/a      n/a
 route_08c wide trim     full, 189k  3772.8x2358 routed    +0.04   0.00     n/a     n/a      n/a      n/a      n/a
+route_09 trunk ECO      full, 189k  3772.8x2358 GDS       +0.03   0.00     n/a     n/a      +0.024   0.00     +0.175
+route_09 a39f189 run    full, 189k  3772.8x2358 GDS       +0.03   0.00     n/a     n/a      +0.024   0.00     +0.175
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -112,4 +114,6 @@ route_07d capture b8    8,967     0 router     63%         2,994 trunk exception
 route_08a trim 06       8,480     n/r          n/r         route_06 with the latest leaves larger, skew 0.593 ns, not kept
 route_08b trim 07d      8,967     n/r          n/r         route_07d with the latest leaves larger, 3,038 trunk exceptions, skew 0.597 ns, not kept
 route_08c wide trim     8,967     n/r          n/r         99 leaves larger, skew 0.610 ns, rejected
+route_09 trunk ECO      8,967     0 router     62.6%       route_08b with the clock trunk ECO, 1,550 trunk exceptions, skew 0.597 ns, kept (sign-off timing checks alone; the flow's defaults from 457ab14)
+route_09 a39f189 run    8,967     0 sign-off   62.6%       whole run of a39f189, SIGNOFF PASS, own checks fail on the trunk report (1,550), skew 0.597 ns
 ======================= ========= ============ =========== ===================================================
