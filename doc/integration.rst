@@ -17,6 +17,13 @@ figures. "route_05" is the earlier layout of commit 14d7271
 (runs/route_05_via_resistance.rst). Both layouts come from the same
 netlist, so cell counts and scan chain lengths agree between them.
 
+From commit 457ab14 on, ``make handoff`` builds the views of route_09, a
+layout with route_06's netlist, placement and clock tree whose clock
+trunks are routed again and edited by the trunk ECO
+(runs/route_09_trunk_eco.rst); "route_09 run" is its whole run, from a
+clean checkout of commit a39f189 (runs/route_09_signoff.rst). Release 1.0
+is route_06. Where route_09's figures differ, they stand beside route_06's.
+
 Outline and placement
 ---------------------
 
@@ -119,7 +126,8 @@ of the block add, so we share the limit as follows:
 part   share         measured
 ====== ============= ==========================================
 block  0.5% (6 mV)   VDD 0.28% (3.30 mV), VSS 0.17% (2.08 mV),
-                     whole run
+                     whole run; VDD 0.28% (3.34 mV), VSS 0.18%
+                     (2.19 mV), route_09 run
 chip   2.5% (30 mV)  not known yet
 ====== ============= ==========================================
 
@@ -127,7 +135,7 @@ The block's part runs from its TopMetal1 straps to the cells, and the
 chip's from the pads to those straps. The percentages are of the nominal
 1.2 V. Sign-off measured the block with ideal supplies on the 56 straps of
 each net, at the typical corner, with the activity of the testbench's
-sustained workload (441.4 mW, whole run). Glitch power was left out of
+sustained workload (441.4 mW, whole run; 443.9 mW, route_09 run). Glitch power was left out of
 that activity. The block's share leaves room for about 1.8
 times the measured drop, for activity that the workload does not show.
 
@@ -150,12 +158,14 @@ should see their clock edge at the same time as the block's port
 registers do. These are sign-off's figures of the whole run, the same in
 both modes. They change with every layout.
 
-============ ============ ============ ============
-clock pin    slow (ns)    typical (ns) fast (ns)
-============ ============ ============ ============
-``core_clk`` 2.237        1.438        0.977
-``axi_clk``  0.537        0.338        0.226
-============ ============ ============ ============
+======================== ============ ============ ============
+clock pin                slow (ns)    typical (ns) fast (ns)
+======================== ============ ============ ============
+``core_clk``             2.237        1.438        0.977
+``axi_clk``              0.537        0.338        0.226
+``core_clk``, route_09   2.245        1.444        0.982
+``axi_clk``, route_09    0.545        0.345        0.234
+======================== ============ ============ ============
 
 Sign-off times these with the ``sg13g2_buf_4`` that drives every input
 in the block's constraints, the clock pins too. The hand-off SDC and the
@@ -163,7 +173,9 @@ Liberty models count from a clock pin with no driver, since the chip's
 own tree drives it, and from the mean over the port registers that
 ``make handoff`` reads on the hand-off SPEF: for route_06 that mean is
 2.229 ns (``core_clk``) and 0.418 ns (``axi_clk``) at the slow corner,
-and 0.941 and 0.188 ns at the fast corner (commit 35662ad). The chip's
+and 0.941 and 0.188 ns at the fast corner (commit 35662ad); for route_09
+2.242 and 0.424 ns at the slow corner, 0.947 and 0.195 ns at the fast
+(route_09 run). The chip's
 tree should take the hand-off SDC's figures, which belong to the views.
 
 Inside the block, the port registers of each clock are within 0.16 ns
@@ -272,23 +284,27 @@ What is open
 
 The block is signed off by the sign-off command: the whole run ended in
 SIGNOFF PASS, and so did the release run (``signoff run --release``) on
-the same build. It is not complete against the requirements, since the
-project's own clock trunk report fails. The open item in signoff/pending
-is:
+the same build. The route_09 run ended in SIGNOFF PASS as well; it has had
+no release run. Neither layout is complete against the requirements,
+since the project's own clock trunk report fails. The open item in
+signoff/pending is:
 
 ======================== ================================ =================
 item                     figure                           run
 ======================== ================================ =================
 clock trunk report       8,249 of 37,982 segments are     whole run, report
-                         exceptions: one-track lateral    of commit c967fb5
-                         runs on Metal3 and Metal2 at
-                         pin accesses, and default-width
-                         tapers where a trunk passes a
-                         pin access
+                         exceptions in route_06, 1,550 of of commit c967fb5
+                         39,734 in route_09: lateral runs and later;
+                         on Metal3 and Metal2 at pin      route_09 run
+                         accesses, default-width tapers
+                         near pin accesses, and
+                         double-width pieces too near
+                         another net
 ======================== ================================ =================
 
 For the chip this means that parts of the block's clock nets are drawn at
 single width or on Metal2 and Metal3 near the tree cells; the timing,
 slew and skew figures above are those of the layout as drawn. The clock
-skew over all sinks is met at 0.600 ns, exactly the limit, on the flow's
-extraction, so it leaves no margin.
+skew over all sinks is met at 0.600 ns in route_06, exactly the limit,
+and at 0.597 ns in route_09, on the flow's extraction, so it leaves
+little or no margin.
