@@ -778,7 +778,14 @@ A port under 0.05 ns of slack gets its clock earlier by the smallest step
 at hand: a buffer of its own fed from one level up where it shares its
 leaf, else a larger driver, else the net one level up, as long as the pin
 stays within 0.55 ns of the latest register. Each step is routed and
-extracted before the next, for at most three rounds. The limits, at each corner
+extracted before the next, for at most three rounds. A port that still
+misses setup gets its capture flops delayed once, behind a
+``sg13g2_buf_8``. Then the leaf driver of every register within 0.03 ns of
+the latest register takes the next larger buffer, in up to two rounds,
+each routed and extracted; leaves of SRAM capture flops, read taps and
+capture delays keep their size, since their delay is set on purpose. A
+wider window loads the parent buffers and makes their other branches the
+latest (runs/route_08_skew_trim.rst). The limits, at each corner
 and mode, are:
 
 ==================================== ==========
@@ -807,6 +814,16 @@ spacing of 0.21 um). Width is that of the drawn metal: a narrower piece of
 wire that lies wholly inside the net's double-width wires and the pads of
 the vias on them (the router's taper next to a via) adds no metal and is
 part of that wire, while any part of it outside them is an exception.
+
+The router reaches these rules only in part: it routes the trunks first,
+on Metal4 and Metal5, but it narrows a trunk to the default width around a
+pin access and joins a stack to a trunk one track away by a lateral run
+on Metal3. A scripted ECO on the routed layout widens those tapers and
+moves the via up onto the pin's stack, joined to the trunk by a
+double-width Metal4 piece along the old run (or, on a Metal5 trunk, by
+the trunk's end), wherever the new metal keeps the double spacing, and
+the layout is kept only if the router's rule and wiring checks find
+nothing (runs/route_09_trunk_eco.rst).
 
 Unit interfaces
 ---------------
