@@ -95,6 +95,12 @@ export READ_CLOCK_ECO_TCL = $(LAYOUT_DIR)/read_clock_eco.tcl
 export READ_CAPTURE_BUFFER ?= sg13g2_buf_8
 export SKEW_TRIM_WINDOW ?= 0.03
 export TRUNK_ECO ?= 1
+# Where a capture delay buffer takes its clock: "plain", from the leaf net,
+# which keeps the default rule (the leaf then drives a buffer of the tree,
+# and its wires are trunk exceptions); "leaf", the same with the trunk rule
+# on the leaf (skew 0.601 ns in its trial); "feed", a buffer of its own from
+# the net above (read data slack 0.016 ns in its trial)
+export READ_CAPTURE_TAP ?= plain
 export PROJECT_SDC = $(SDC_FILE)
 
 # Filler: decap cells break rule M1.b before detailed routing

@@ -58,6 +58,15 @@ proc latest_register_clock { } {
 # Returns the number of changes.
 set read_clock_eco_buffers 0
 set ::read_capture_delayed {}
+# Nets that became clock trunks when a capture delay buffer was put in
+set ::read_capture_trunks {}
+# Where the delay buffer takes its clock (READ_CAPTURE_TAP): "leaf", the
+# registers' leaf net, which then takes the trunk rule; "feed", a feed buffer
+# of its own from the net above the leaf; "plain", the leaf without the rule
+set ::read_capture_tap [expr { [info exists ::env(READ_CAPTURE_TAP)] ? $::env(READ_CAPTURE_TAP) : "plain" }]
+if { [lsearch -exact {leaf feed plain} $::read_capture_tap] < 0 } {
+  error "READ_CAPTURE_TAP is $::read_capture_tap, not leaf, feed or plain"
+}
 # The cell that delays capture registers; READ_CAPTURE_BUFFER names another
 # one for a trial
 set ::read_capture_buffer [expr { [info exists ::env(READ_CAPTURE_BUFFER)] ? $::env(READ_CAPTURE_BUFFER) : "sg13g2_buf_4" }]
@@ -86,7 +95,39 @@ proc delay_capture_clocks { inst port } {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::read_capture_buffer] "read_capture_eco_${index}_buffer"]
     set net [odb::dbNet_create $block "read_capture_eco_${index}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $leaf_name]
+    set leaf [$block findNet $leaf_name]
+    set leaf_driver [$leaf getFirstOutput]
+    set parent "NULL"
+    if { $leaf_driver ne "NULL" && [string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]] } {
+      set parent [input_net [$leaf_driver getInst]]
+    }
+    if { $::read_capture_tap eq "feed" && $parent ne "NULL" } {
+      # A feed buffer of the leaf driver's size, from the net above the
+      # leaf, drives the delay buffer alone: the leaf stays a net of
+      # registers, and the short feed net is the trunk
+      set feed [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] "read_capture_eco_${index}_feed"]
+      set feed_net [odb::dbNet_create $block "read_capture_eco_${index}_feed_net"]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $parent
+      [$feed findITerm X] connect $feed_net
+      [$buffer findITerm A] connect $feed_net
+      assign_ndr -ndr clock_trunk -net [$feed_net getName]
+      lappend ::read_capture_trunks [$feed_net getName]
+      set box [[lindex $clock_pins 0] getBBox]
+      $feed setLocation [$box xMin] [$box yMin]
+      $feed setPlacementStatus PLACED
+    } else {
+      [$buffer findITerm A] connect $leaf
+      # The leaf net now drives a buffer of the tree, so it is a clock
+      # trunk: it takes the trunks' double rule and is routed again with it
+      if { $::read_capture_tap eq "leaf" && [$leaf getNonDefaultRule] eq "NULL" } {
+        assign_ndr -ndr clock_trunk -net $leaf_name
+        if { [$leaf getWire] ne "NULL" } {
+          odb::dbWire_destroy [$leaf getWire]
+        }
+        lappend ::read_capture_trunks $leaf_name
+      }
+    }
     [$buffer findITerm X] connect $net
     set box [[lindex $clock_pins 0] getBBox]
     foreach clock_pin [lsort -unique $clock_pins] {

@@ -27,7 +27,7 @@ FLOW_VARIABLES = $(FLOW_RESULTS)/objects/vars.sh
 # lists name the results that exist so far, and are left out.
 FLOW_STAMP = python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
 	--catalogue $(FLOW_HOME)/scripts/variables.yaml --ignore DESIGN_CONFIG PNR_FLOW_SETTINGS RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V \
-	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_ECO_TCL=eco READ_CAPTURE_BUFFER=eco SKEW_TRIM_WINDOW=eco CLOCK_TRUNKS_TCL=cts,grt,route TRUNK_ECO=trunks \
+	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_ECO_TCL=eco READ_CAPTURE_BUFFER=eco READ_CAPTURE_TAP=eco SKEW_TRIM_WINDOW=eco CLOCK_TRUNKS_TCL=cts,grt,route TRUNK_ECO=trunks \
 	  TRUNK_LAYERS_TCL=grt
 flow_settings = eval "$$(grep -E '^export ($(1))=' $(FLOW_VARIABLES))"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
