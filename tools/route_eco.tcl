@@ -27,9 +27,15 @@ for { set round 1 } { $round <= 4 } { incr round } {
   if { [raise_short_read_clocks 0.05 0.6] == 0 } {
     break
   }
+  # Nets that now drive a capture delay buffer are trunks: Metal4 and
+  # Metal5, as the flow holds every trunk in routing
+  foreach name $::read_capture_trunks {
+    set_net_routing -layers Metal4-Metal5 [get_nets $name]
+  }
   puts "read clocks, round $round: [follow_edits -detailed -extract_args $eco_extraction]"
   report_read_clock_leads
 }
+puts "nets made trunks by capture delay buffers: [llength $::read_capture_trunks]"
 # Skew at the late end: larger leaf drivers for the latest registers
 if { [info exists ::env(SKEW_TRIM_WINDOW)] } {
   for { set round 1 } { $round <= 2 } { incr round } {

@@ -29,6 +29,9 @@ PNR_ECO_SCRIPT = tools/route_eco.tcl
 # Clock trunk ECO after it (flow setting TRUNK_ECO=1): the rewritten layout is
 # read back, checked with the router's rule and wiring checks, and saved
 PNR_TRUNK_ECO_SCRIPT = tools/trunk_eco.tcl
+# and its rerouting rounds (flow setting TRUNK_REROUTE_ROUNDS): the nets in the
+# trunks' way are routed again incrementally, with the trunk nets held
+PNR_TRUNK_REROUTE_SCRIPT = tools/trunk_reroute.tcl
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
