@@ -95,6 +95,9 @@ export READ_CLOCK_ECO_TCL = $(LAYOUT_DIR)/read_clock_eco.tcl
 export READ_CAPTURE_BUFFER ?= sg13g2_buf_8
 export SKEW_TRIM_WINDOW ?= 0.03
 export TRUNK_ECO ?= 1
+# The trunk ECO's rerouting rounds: other signal nets in the trunks' way are
+# routed again, with the trunks held (0: none; runs/route_10_trunk_reroute.rst)
+export TRUNK_REROUTE_ROUNDS ?= 2
 # Where a capture delay buffer takes its clock: "plain", from the leaf net,
 # which keeps the default rule (the leaf then drives a buffer of the tree,
 # and its wires are trunk exceptions); "leaf", the same with the trunk rule

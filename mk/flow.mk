@@ -28,6 +28,7 @@ FLOW_VARIABLES = $(FLOW_RESULTS)/objects/vars.sh
 FLOW_STAMP = python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
 	--catalogue $(FLOW_HOME)/scripts/variables.yaml --ignore DESIGN_CONFIG PNR_FLOW_SETTINGS RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V \
 	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_ECO_TCL=eco READ_CAPTURE_BUFFER=eco READ_CAPTURE_TAP=eco SKEW_TRIM_WINDOW=eco CLOCK_TRUNKS_TCL=cts,grt,route TRUNK_ECO=trunks \
+	  TRUNK_REROUTE_ROUNDS=trunks FILL_CELLS=route,trunks \
 	  TRUNK_LAYERS_TCL=grt
 flow_settings = eval "$$(grep -E '^export ($(1))=' $(FLOW_VARIABLES))"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -124,17 +125,20 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco
 # scripts/trunk_fix.py widens their tapers and stacks their pin accesses in
 # the DEF, and the layout is read back only if the router's rule and wiring
 # checks find nothing in it. Without the setting the step takes the ECO's
-# database as it is.
+# database as it is. With TRUNK_REROUTE_ROUNDS above 0, each round first
+# runs the script in rip mode, where other signal nets that lie in the way of
+# a change are named, and the router takes them up and routes them again with
+# the trunks held; the plain script then widens what the rounds left.
 TRUNK_ECO_WORK = $(FLOW_RESULTS)/objects/trunk_eco
 TRUNK_ECO_LOG = $(FLOW_RESULTS)/logs/5_5_trunks.log
 
 $(FLOW_STAMPS)/5_5_trunks: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_VARIABLES) FORCE
 	@$(FLOW_STAMP) --stage trunks \
 	  --files $(FLOW_RESULTS)/5_4_eco.odb flow/write_def.tcl scripts/trunk_report.tcl scripts/trunk_segments.py \
-	    scripts/trunk_fix.py constraints/pujili_ldpc_func.sdc $(PNR_TRUNK_ECO_SCRIPT) --out $@
+	    scripts/trunk_fix.py constraints/pujili_ldpc_func.sdc $(PNR_TRUNK_ECO_SCRIPT) $(PNR_TRUNK_REROUTE_SCRIPT) --out $@
 
 $(FLOW_RESULTS)/5_5_trunks.odb: $(FLOW_STAMPS)/5_5_trunks
-	@$(call flow_settings,TRUNK_ECO|TECH_LEF|SC_LEF|ADDITIONAL_LEFS|SLOW_LIB_FILES) \
+	@$(call flow_settings,TRUNK_ECO|TRUNK_REROUTE_ROUNDS|FILL_CELLS|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|TECH_LEF|SC_LEF|ADDITIONAL_LEFS|SLOW_LIB_FILES) \
 	  && if [ "$$TRUNK_ECO" != 1 ]; then cp $(FLOW_RESULTS)/5_4_eco.odb $@; exit 0; fi \
 	  && export TECH_LEF SC_LEF ADDITIONAL_LEFS && rm -rf $(TRUNK_ECO_WORK) && mkdir -p $(TRUNK_ECO_WORK) \
 	  && { DATABASE=$(FLOW_RESULTS)/5_4_eco.odb DEF=$(TRUNK_ECO_WORK)/routed.def \
@@ -142,13 +146,27 @@ $(FLOW_RESULTS)/5_5_trunks.odb: $(FLOW_STAMPS)/5_5_trunks
 	    && LIB_FILES="$$SLOW_LIB_FILES" MODE=func CORNER=slow DEF=$(TRUNK_ECO_WORK)/routed.def \
 	      SDC=constraints/pujili_ldpc_func.sdc TRUNK_NETS=$(TRUNK_ECO_WORK)/trunk_nets.txt \
 	      $(FLOW_PNR) -no_splash -exit scripts/trunk_report.tcl \
-	    && python3 scripts/trunk_fix.py --def $(TRUNK_ECO_WORK)/routed.def \
+	    && layout=$(TRUNK_ECO_WORK)/routed.def && round=0 && rounds_ok=1 \
+	    && while [ $$round -lt $${TRUNK_REROUTE_ROUNDS:-0} ]; do round=$$((round + 1)); \
+	      echo "trunk reroute round $$round"; \
+	      python3 scripts/trunk_fix.py --def $$layout --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	        --nets $(TRUNK_ECO_WORK)/trunk_nets.txt --out $(TRUNK_ECO_WORK)/rip_$$round.def \
+	        --rip $(TRUNK_ECO_WORK)/rip_$$round.txt \
+	      && TRUNK_REROUTE_DEF=$(TRUNK_ECO_WORK)/rip_$$round.def TRUNK_REROUTE_NETS=$(TRUNK_ECO_WORK)/rip_$$round.txt \
+	        TRUNK_NETS=$(TRUNK_ECO_WORK)/trunk_nets.txt TRUNK_REROUTE_OUTPUT=$(TRUNK_ECO_WORK)/rerouted_$$round.def \
+	        TRUNK_ECO_THREADS=$(FLOW_THREADS) FILL_CELLS="$$FILL_CELLS" \
+	        MIN_ROUTING_LAYER=$$MIN_ROUTING_LAYER MAX_ROUTING_LAYER=$$MAX_ROUTING_LAYER \
+	        $(FLOW_PNR) -no_splash -exit $(PNR_TRUNK_REROUTE_SCRIPT) \
+	      || { rounds_ok=0; break; }; \
+	      rm -f $(TRUNK_ECO_WORK)/rip_$$round.def; layout=$(TRUNK_ECO_WORK)/rerouted_$$round.def; done \
+	    && [ $$rounds_ok = 1 ] \
+	    && python3 scripts/trunk_fix.py --def $$layout \
 	      --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --nets $(TRUNK_ECO_WORK)/trunk_nets.txt \
 	      --out $(TRUNK_ECO_WORK)/trunks.def \
 	    && TRUNK_ECO_DEF=$(TRUNK_ECO_WORK)/trunks.def TRUNK_ECO_DRC=$(TRUNK_ECO_WORK)/rule_check.rpt \
 	      TRUNK_ECO_THREADS=$(FLOW_THREADS) TRUNK_ECO_OUTPUT=$@.tmp \
 	      $(FLOW_PNR) -no_splash -exit $(PNR_TRUNK_ECO_SCRIPT); } > $(TRUNK_ECO_LOG) 2>&1 \
-	  && mv $@.tmp $@ && grep -E '^(trunk ECO|stack skipped|taper skipped)' $(TRUNK_ECO_LOG) \
+	  && mv $@.tmp $@ && grep -E '^(trunk ECO|trunk reroute|nets taken up|stack skipped|taper skipped)' $(TRUNK_ECO_LOG) \
 	  || { echo "trunk ECO failed, see $(TRUNK_ECO_LOG)"; grep -E '^FAIL' $(TRUNK_ECO_LOG); exit 1; }
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_trunks.odb

@@ -167,6 +167,21 @@ test-layout-reports:
 	  else \
 	    echo "trunk-eco-open: exit status $$status, no verdict on the open trunk in $$log"; exit 1; \
 	  fi
+	printf 'no_such_net_of_the_layout\n' > $(LAYOUT_TEST)/unknown_net.txt
+	@$(layout_settings) && $(call flow_settings,FILL_CELLS|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER) \
+	  && log=$(LAYOUT_TEST)/trunk-reroute-unknown.log; rm -f $(LAYOUT_TEST)/unknown_net.def; \
+	  TRUNK_REROUTE_DEF=$(LAYOUT_DEF) TRUNK_REROUTE_NETS=$(LAYOUT_TEST)/unknown_net.txt \
+	    TRUNK_NETS=$(LAYOUT_TEST)/trunks/trunk_nets.txt TRUNK_REROUTE_OUTPUT=$(LAYOUT_TEST)/unknown_net.def \
+	    TRUNK_ECO_THREADS=$(FLOW_THREADS) FILL_CELLS="$$FILL_CELLS" \
+	    MIN_ROUTING_LAYER=$$MIN_ROUTING_LAYER MAX_ROUTING_LAYER=$$MAX_ROUTING_LAYER \
+	    timeout $(LAYOUT_TIMEOUT) $(FLOW_PNR) -no_splash -exit $(PNR_TRUNK_REROUTE_SCRIPT) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL: no net no_such_net_of_the_layout to route again' $$log \
+	      && [ ! -e $(LAYOUT_TEST)/unknown_net.def ]; then \
+	    echo "trunk-reroute-unknown: failed as it must (exit status $$status)"; grep '^FAIL' $$log; \
+	  else \
+	    echo "trunk-reroute-unknown: exit status $$status, no verdict on the unknown net in $$log"; exit 1; \
+	  fi
 	$(call layout_must_fail,eol-timing,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_SPEF),$(LAYOUT_TEST)/period.sdc,^FAIL: core_clk: [0-9]+ setup violation)
 	sed -e 's/^set_timing_derate -late -cell_delay .*/set_timing_derate -late -cell_delay 1.05/' constraints/pujili_ldpc_func.sdc > $(LAYOUT_TEST)/fresh.sdc
 	$(call layout_must_fail,eol-timing-fresh,scripts/eol_timing.tcl,$(LAYOUT_DEF),$(LAYOUT_SPEF),$(LAYOUT_TEST)/fresh.sdc,^FAIL: late cell derate 1.050 is below)
