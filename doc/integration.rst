@@ -9,20 +9,26 @@ Port behaviour is in doc/interface.rst and the decoding rules in
 doc/specification.rst. This note covers what the chip team needs to place,
 power, clock, reset and test the block.
 
-Figures name the run that made them. "Whole run" is the whole sign-off
-run of route_06, the layout handed over, from a clean checkout of commit
-c9800a1 (runs/route_06_release.rst); the earlier whole run of the same
-layout at commit 7bebcbe (runs/route_06_signoff.rst) gave the same
-figures. "route_05" is the earlier layout of commit 14d7271
-(runs/route_05_via_resistance.rst). Both layouts come from the same
-netlist, so cell counts and scan chain lengths agree between them.
+Figures name the run that made them. The layout handed over is route_09
+(release 1.1): "route_09 run" is its whole sign-off run, from a clean
+checkout of commit a39f189 (runs/route_09_signoff.rst), and its release
+run on the same build passed too (runs/route_09_release.rst). route_09 has
+route_06's netlist, placement and clock tree; its clock trunks are routed
+again and edited by the trunk ECO (runs/route_09_trunk_eco.rst). "Whole
+run" is the whole sign-off run of route_06, the layout of release 1.0,
+from a clean checkout of commit c9800a1 (runs/route_06_release.rst); the
+earlier whole run of the same layout at commit 7bebcbe
+(runs/route_06_signoff.rst) gave the same figures. "route_05" is the
+earlier layout of commit 14d7271 (runs/route_05_via_resistance.rst). All
+three come from the same netlist, so cell counts and scan chain lengths
+agree between them. Where route_09's figures differ from route_06's, they
+stand beside them, and route_09's are the ones that hold for the views
+handed over.
 
-From commit 457ab14 on, ``make handoff`` builds the views of route_09, a
-layout with route_06's netlist, placement and clock tree whose clock
-trunks are routed again and edited by the trunk ECO
-(runs/route_09_trunk_eco.rst); "route_09 run" is its whole run, from a
-clean checkout of commit a39f189 (runs/route_09_signoff.rst). Release 1.0
-is route_06. Where route_09's figures differ, they stand beside route_06's.
+The flow of main from commit e192735 on makes route_10, which routes again
+the nets in the clock trunks' way (runs/route_10_trunk_reroute.rst); its
+Liberty views are in views/ from commit 1ede254 on. Its figures are not
+in this note until its whole run is recorded.
 
 Outline and placement
 ---------------------
@@ -282,24 +288,26 @@ tested only through the decoder's own function.
 What is open
 ------------
 
-The block is signed off by the sign-off command: the whole run ended in
+The block is signed off by the sign-off command: the route_09 run ended in
 SIGNOFF PASS, and so did the release run (``signoff run --release``) on
-the same build. The route_09 run ended in SIGNOFF PASS as well; it has had
-no release run. Neither layout is complete against the requirements,
-since the project's own clock trunk report fails. The open item in
-signoff/pending is:
+the same build; the same holds for route_06 (whole run and release run).
+Neither layout is complete against the requirements, since the project's
+own clock trunk report fails. The open item in signoff/pending is:
 
 ======================== ================================ =================
 item                     figure                           run
 ======================== ================================ =================
-clock trunk report       8,249 of 37,982 segments are     whole run, report
-                         exceptions in route_06, 1,550 of of commit c967fb5
-                         39,734 in route_09: lateral runs and later;
-                         on Metal3 and Metal2 at pin      route_09 run
-                         accesses, default-width tapers
-                         near pin accesses, and
-                         double-width pieces too near
-                         another net
+clock trunk report       1,550 of 39,734 segments are     route_09 run;
+                         exceptions in route_09 (8,249 of whole run
+                         37,982 in route_06): lateral
+                         runs on Metal3 and Metal2 at
+                         pin accesses, default-width
+                         tapers near pin accesses and
+                         the power grid, double-width
+                         pieces too near another net,
+                         and the single-width leaves of
+                         the SRAM 6 and 7 capture
+                         registers
 ======================== ================================ =================
 
 For the chip this means that parts of the block's clock nets are drawn at

@@ -59,7 +59,7 @@ leaf, capture buffer             634          458      146      86        32, 22
 at its registers' middle
 two rounds, Metal2 stacks,       858          602      231      87        102, 227 0.595    +0.03
 plain capture leaves
-route_10: as above, with the     **837**      584      228      89        94, 226  **0.595** +0.04
+route_10: as above, with the     837           584      228      89        94, 226  0.595    +0.04
 Metal2 stacks' gap check
 ================================ ============ ======== ======== ========= ======== ======== ========
 
@@ -69,7 +69,10 @@ and 7 missed by 0.013 and 0.009 ns, worst slack -0.003 ns after repair),
 and a feed buffer of its own from the net above the leaf
 (READ_CAPTURE_TAP=feed; worst read data slack 0.016 ns). A capture delay
 cell of sg13g2_buf_16 with the rule on the leaf made SRAM 6's capture
-registers later still (skew 0.620 ns).
+registers later still (skew 0.620 ns), and the rule on the leaf with the
+leaf trim's window at 0.05 ns (``SKEW_TRIM_WINDOW``) left them the latest
+sinks at 2.318 ns (skew 0.605 ns), since the trim keeps the leaves of
+registers that capture SRAM read data.
 
 In the first round of route_10 the script stacked 659 pin accesses and
 widened 1,888 tapers, and the router routed 457 nets again (232 of them

@@ -76,6 +76,13 @@ route_08b trim 07d      full, 189k  3772.8x2358 routed    +0.03   0.00     n/a  
 route_08c wide trim     full, 189k  3772.8x2358 routed    +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 route_09 trunk ECO      full, 189k  3772.8x2358 GDS       +0.03   0.00     n/a     n/a      +0.024   0.00     +0.175
 route_09 a39f189 run    full, 189k  3772.8x2358 GDS       +0.03   0.00     n/a     n/a      +0.024   0.00     +0.175
+route_09 release run    full, 189k  3772.8x2358 GDS       n/r     n/r      n/a     n/a      +0.024   0.00     +0.175
+route_10 two rounds     full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
+route_10 leaf rule      full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
+route_10 leaf bigger    full, 189k  3772.8x2358 routed    -0.00   0.00     n/a     n/a      n/a      n/a      n/a
+route_10 feed buffer    full, 189k  3772.8x2358 routed    +0.02   0.00     n/a     n/a      n/a      n/a      n/a
+route_10 leaf trim 05   full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
+route_10 trial          full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -116,4 +123,11 @@ route_08b trim 07d      8,967     n/r          n/r         route_07d with the la
 route_08c wide trim     8,967     n/r          n/r         99 leaves larger, skew 0.610 ns, rejected
 route_09 trunk ECO      8,967     0 router     62.6%       route_08b with the clock trunk ECO, 1,550 trunk exceptions, skew 0.597 ns, kept (sign-off timing checks alone; the flow's defaults from 457ab14)
 route_09 a39f189 run    8,967     0 sign-off   62.6%       whole run of a39f189, SIGNOFF PASS, own checks fail on the trunk report (1,550), skew 0.597 ns
+route_09 release run    8,967     0 sign-off   62.6%       release run on the build of a39f189, SIGNOFF PASS, record 18 of 18: release 1.1
+route_10 two rounds     8,967     0 router     62.6%       rerouting rounds, 881 trunk exceptions, skew 0.596 ns, not kept (trunks on TopMetal1)
+route_10 leaf rule      8,967     0 router     62.6%       capture leaves with the trunk rule, 647 trunk exceptions, skew 0.601 ns, rejected
+route_10 leaf bigger    8,967     n/r          n/r         leaf rule with larger leaf drivers, read data -0.013 ns in the ECO, rejected
+route_10 feed buffer    8,967     n/r          n/r         capture delay fed by its own buffer, read data +0.016 ns in the ECO, rejected
+route_10 leaf trim 05   8,967     0 router     62.6%       leaf rule with the leaf trim window at 0.05 ns, skew 0.605 ns, rejected
+route_10 trial          8,967     0 router     62.6%       two rounds, plain capture leaves, 837 trunk exceptions, skew 0.595 ns, the flow of e192735
 ======================= ========= ============ =========== ===================================================
