@@ -125,9 +125,14 @@ mode, where only shapes other than signal nets stop a change):
 
 The class stays open in signoff/pending with route_10's figure, as five
 attempts have missed zero. The next step that the trials point to is
-giving the capture leaves the rule without the skew cost, for example by
-making SRAM 0's read clock lead, the earliest sink, no longer than its read
-data needs.
+giving the capture leaves the rule without the skew cost. In route_10's
+trial the earliest sink, SRAM 0's read clock pin (1.715 ns), stands 65 ps
+ahead of the next clock pin of any SRAM (1.780 ns, channel bank 2's), and
+the earliest register is at 1.872 ns: the routed ECO's one step for that
+port, its read clock driver from sg13g2_buf_4 to sg13g2_buf_8, moved the
+pin 37 ps earlier (lead 0.301 to 0.338 ns) for read data slack of 0.022 to
+0.064 ns, where 0.05 ns was the aim. A finer step there would give the
+rule on the capture leaves the 2 to 3 ps that it costs.
 
 Reproduction: ``make final`` from a clean checkout of the commit that set
 ``TRUNK_REROUTE_ROUNDS ?= 2``, then ``make trunk-report
