@@ -823,7 +823,12 @@ moves the via up onto the pin's stack, joined to the trunk by a
 double-width Metal4 piece along the old run (or, on a Metal5 trunk, by
 the trunk's end), wherever the new metal keeps the double spacing, and
 the layout is kept only if the router's rule and wiring checks find
-nothing (runs/route_09_trunk_eco.rst).
+nothing (runs/route_09_trunk_eco.rst). Where the new metal would come too
+near another signal net, two rounds before that ECO take up that net and
+route it again with the trunks held, and the same ECO runs on the result
+(runs/route_10_trunk_reroute.rst). The leaves that a capture delay buffer
+turns into trunks keep the default rule, which the trunk report counts as
+exceptions.
 
 Unit interfaces
 ---------------
