@@ -27,8 +27,10 @@ handed over.
 
 The flow of main from commit e192735 on makes route_10, which routes again
 the nets in the clock trunks' way (runs/route_10_trunk_reroute.rst); its
-Liberty views are in views/ from commit 1ede254 on. Its figures are not
-in this note until its whole run is recorded.
+Liberty views are in views/ from commit 1ede254 on. Its whole run, from a
+clean checkout of commit c08ea2a, ended in SIGNOFF PASS with 837 trunk
+exceptions (runs/route_10_signoff.rst); it has had no release run, and its
+figures are not in this note.
 
 Outline and placement
 ---------------------

@@ -10,8 +10,8 @@ pujili_ldpc,exceptions,7
 pujili_ldpc,hold_slack_ns,0.174942
 pujili_ldpc,max_delays_ns,26.43
 pujili_ldpc,period_ns,6.43
-pujili_ldpc,power_mw,443.85
-pujili_ldpc,setup_slack_ns,0.023738
+pujili_ldpc,power_mw,443.842
+pujili_ldpc,setup_slack_ns,0.026573
 pujili_ldpc,synth_cells,189115
 pujili_ldpc,timed_endpoints,119557
-pujili_ldpc,wire_length_um,1.92323e+07
+pujili_ldpc,wire_length_um,1.92285e+07

@@ -83,6 +83,7 @@ route_10 leaf bigger    full, 189k  3772.8x2358 routed    -0.00   0.00     n/a  
 route_10 feed buffer    full, 189k  3772.8x2358 routed    +0.02   0.00     n/a     n/a      n/a      n/a      n/a
 route_10 leaf trim 05   full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 route_10 trial          full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
+route_10 c08ea2a run    full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      +0.027   0.00     +0.175
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -130,4 +131,5 @@ route_10 leaf bigger    8,967     n/r          n/r         leaf rule with larger
 route_10 feed buffer    8,967     n/r          n/r         capture delay fed by its own buffer, read data +0.016 ns in the ECO, rejected
 route_10 leaf trim 05   8,967     0 router     62.6%       leaf rule with the leaf trim window at 0.05 ns, skew 0.605 ns, rejected
 route_10 trial          8,967     0 router     62.6%       two rounds, plain capture leaves, 837 trunk exceptions, skew 0.595 ns, the flow of e192735
+route_10 c08ea2a run    8,967     0 sign-off   62.6%       whole run of c08ea2a, SIGNOFF PASS, own checks fail on the trunk report (837), skew 0.595 ns
 ======================= ========= ============ =========== ===================================================
