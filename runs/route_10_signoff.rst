@@ -99,7 +99,7 @@ What the run does not settle
 - The trunk report fails (837 exceptions), so the block is not complete
   against the requirements.
 - ``signoff run --release`` has not run on this build (about 2 h 20 min,
-  which would not have ended within this session's landing time); release
+  which would not have ended before this record was written); release
   1.1 stays route_09.
 - The run record runs/signoff.csv was written by this run and is committed
   with this record; the record check compares it in the next release run.
