@@ -24,6 +24,14 @@ layout_session = if [ $(3) = fast ]; then libs="$$FAST_LIB_FILES"; else libs="$$
 # Report text without the tool's file and database messages
 layout_excerpt = sed -e '/^read .*generated-by/d' -e '/^generated-by/d' -e '/\[INFO ODB-/d' $(1)
 
+# Sign-off's extraction of the loop's corner
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+signoff_spef_of = case $$corner in \
+	  slow) export SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef;; \
+	  fast) export SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef;; \
+	  *) export SIGNOFF_SPEF=;; \
+	esac
+
 # $(call layout_report,NAME,SCRIPT): every mode at every corner into
 # $(LAYOUT_REPORTS)/NAME.rpt, failing after the last run if any run failed
 define layout_report
@@ -31,6 +39,7 @@ define layout_report
 	@$(layout_settings) && failed=0 && : > $(LAYOUT_REPORTS)/$(1).rpt \
 	  && for mode in $(LAYOUT_MODES); do for corner in $(LAYOUT_CORNERS); do \
 	    log=$(LAYOUT_REPORTS)/$(1)/$$mode-$$corner.log; \
+	    $(signoff_spef_of); \
 	    $(call layout_session,$(2),$$mode,$$corner,$(LAYOUT_DEF),$(LAYOUT_SPEF),constraints/pujili_ldpc_$$mode.sdc,$$log); \
 	    status=$$?; \
 	    $(call layout_excerpt,$$log) >> $(LAYOUT_REPORTS)/$(1).rpt; \
@@ -42,13 +51,14 @@ define layout_report
 	  [ $$failed -eq 0 ] || { echo "$(1) failed, see $(LAYOUT_REPORTS)/$(1).rpt"; exit 1; }
 endef
 
+# The clock tree report reads sign-off's extraction where it is newer than
+# the layout, as end-of-life timing does
 clock-tree-report:
 	$(call layout_report,$@,scripts/clock_tree_report.tcl)
 
 # End-of-life timing reads sign-off's extraction of each corner where sign-off
 # wrote it after the layout, and the flow's otherwise. The report opens with
 # the parasitics that each session read.
-EOL_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 
 eol-timing:
 	@mkdir -p $(LAYOUT_REPORTS)/$@
@@ -57,11 +67,7 @@ eol-timing:
 	  && : > $$head && : > $$body \
 	  && for mode in $(LAYOUT_MODES); do for corner in $(LAYOUT_CORNERS); do \
 	    log=$(LAYOUT_REPORTS)/$@/$$mode-$$corner.log; \
-	    case $$corner in \
-	      slow) export SIGNOFF_SPEF=$(EOL_PARASITICS)/slow_1p08V_125C.spef;; \
-	      fast) export SIGNOFF_SPEF=$(EOL_PARASITICS)/fast_1p32V_m40C.spef;; \
-	      *) export SIGNOFF_SPEF=;; \
-	    esac; \
+	    $(signoff_spef_of); \
 	    $(call layout_session,scripts/eol_timing.tcl,$$mode,$$corner,$(LAYOUT_DEF),$(LAYOUT_SPEF),constraints/pujili_ldpc_$$mode.sdc,$$log); \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && ! grep -q '^PASS: ' $$log; then \
@@ -100,6 +106,18 @@ trunk-report:
 	  echo "exit status $$status" >> $(LAYOUT_REPORTS)/$@.rpt; \
 	  grep -E '^(trunk |PASS|FAIL)' $(LAYOUT_REPORTS)/$@.rpt; \
 	  exit $$status
+
+# Where the trunk report's exceptions lie and what stands next to each, with
+# a map of the core (no verdict of its own: the trunk report gives that)
+TRUNK_MAP_ECO_LOG ?= $(TRUNK_ECO_LOG)
+
+trunk-map:
+	@$(layout_settings) \
+	  && python3 scripts/trunk_map.py --report $(LAYOUT_REPORTS)/trunk-report.rpt --def $(LAYOUT_DEF) \
+	    --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --nets $(LAYOUT_REPORTS)/trunk-report/trunk_nets.txt \
+	    $(if $(wildcard $(TRUNK_MAP_ECO_LOG)),--eco-log $(TRUNK_MAP_ECO_LOG)) \
+	    --png $(LAYOUT_REPORTS)/trunk-map.png > $(LAYOUT_REPORTS)/trunk-map.txt; \
+	  status=$$?; cat $(LAYOUT_REPORTS)/trunk-map.txt; exit $$status
 
 # Every report must fail on a layout or constraints with a fault in them
 LAYOUT_TEST = $(LAYOUT_REPORTS)/test-layout-reports
@@ -155,6 +173,17 @@ test-layout-reports:
 	    echo "trunk-report-unparsed: failed as it must (exit status $$status)"; grep '^FAIL' $$log; \
 	  else \
 	    echo "trunk-report-unparsed: exit status $$status, no verdict on the unread via in $$log"; exit 1; \
+	  fi
+	printf 'EXCEPTION clk Metal3 width 0.200 at (1.0 2.0)\n' > $(LAYOUT_TEST)/trunks/unread.rpt
+	@$(layout_settings) && log=$(LAYOUT_TEST)/trunk-map-unread.log; \
+	  python3 scripts/trunk_map.py --report $(LAYOUT_TEST)/trunks/unread.rpt --def $(LAYOUT_DEF) \
+	    --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --nets $(LAYOUT_TEST)/trunks/trunk_nets.txt \
+	    --png $(LAYOUT_TEST)/unread.png > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL: trunk map not made: .*exception line not read' $$log; then \
+	    echo "trunk-map-unread: failed as it must (exit status $$status)"; grep '^FAIL' $$log; \
+	  else \
+	    echo "trunk-map-unread: exit status $$status, no verdict on the unread line in $$log"; exit 1; \
 	  fi
 	python3 tests/layout_reports/bad_layout.py open-trunk $(LAYOUT_DEF) $(LAYOUT_TEST)/open_trunk.def
 	@$(layout_settings) && log=$(LAYOUT_TEST)/trunk-eco-open.log; rm -f $(LAYOUT_TEST)/open_trunk.odb; \

@@ -18,10 +18,32 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(DEF)
-if {$::env(SPEF) eq "" || ![file readable $::env(SPEF)]} {
-  fail "no parasitics: SPEF '$::env(SPEF)' is not readable"
+
+# Parasitics
+# Sign-off's extraction of the corner is read where it was written after the
+# layout, since the skew margin is a few ps and the flow's extraction differs
+# from it by about that much. An older one belongs to an earlier layout.
+set signoff_spef [expr {[info exists ::env(SIGNOFF_SPEF)] ? $::env(SIGNOFF_SPEF) : ""}]
+if {$signoff_spef eq ""} {
+  set why "no sign-off extraction is named for the corner"
+} elseif {![file readable $signoff_spef]} {
+  set why "sign-off wrote no $signoff_spef"
+} elseif {[file mtime $signoff_spef] <= [file mtime $::env(DEF)]} {
+  set why "sign-off's $signoff_spef is older than the layout"
+} else {
+  set why ""
 }
-read_spef $::env(SPEF)
+if {$why eq ""} {
+  set spef $signoff_spef
+  set spef_reason "sign-off's extraction, newer than the layout"
+} else {
+  if {$::env(SPEF) eq "" || ![file readable $::env(SPEF)]} {
+    fail "no parasitics: $why, and the flow's SPEF '$::env(SPEF)' is not readable"
+  }
+  set spef $::env(SPEF)
+  set spef_reason "the flow's extraction, because $why"
+}
+read_spef $spef
 
 # The tree is reported without the derates of the SDC, which belong to the
 # end-of-life timing.
@@ -46,11 +68,13 @@ proc clock_network {clock} {
   set network {}
   set drivers {}
   set front [get_property $clock sources]
+  foreach source $front { dict set ::branch_of [get_full_name $source] "ungated" }
   while {[llength $front]} {
     set next {}
     foreach driver $front {
       set name [get_full_name $driver]
       if {[dict exists $network $name]} continue
+      set branch [dict get $::branch_of $name]
       set port [get_ports -quiet $name]
       if {$port ne ""} {
         dict set network $name [list $driver port]
@@ -68,12 +92,26 @@ proc clock_network {clock} {
         foreach output $outputs {
           if {[sta::is_clock $output]} { lappend clocked $output }
         }
+        set kind [network_kind $instance]
+        set cell_name [get_full_name $instance]
         if {[llength $clocked]} {
-          dict set network [get_full_name $load] [list $load [network_kind $instance]]
+          dict set network [get_full_name $load] [list $load $kind]
+          # Branch of what lies below: the nearest clock gate, or the capture
+          # delay buffer of an SRAM read port
+          if {$kind eq "gate"} {
+            set below "gate $cell_name"
+          } elseif {[string match read_capture_eco_*_buffer $cell_name]} {
+            set below "capture delay $cell_name"
+          } else {
+            set below $branch
+          }
+          foreach output $clocked { dict set ::branch_of [get_full_name $output] $below }
           lappend next {*}$clocked
         } else {
           dict set network [get_full_name $load] [list $load load]
         }
+        dict set ::sink_branch [get_full_name $load] $branch
+        dict set ::sink_driver [get_full_name $load] $name
       }
     }
     set front $next
@@ -106,7 +144,7 @@ if {![llength $clocks]} { fail "no clock in $::env(SDC)" }
 
 puts "Clock tree, mode $mode, corner $corner"
 puts "layout $::env(DEF)"
-puts "parasitics $::env(SPEF)"
+puts "parasitics: $spef ($spef_reason)"
 puts "limits: insertion $max_insertion ns, skew $max_skew ns, clock slew $max_slew ns"
 
 # Parasitics of the clock nets
@@ -205,6 +243,58 @@ foreach clock $clocks {
     puts [format "SRAM clock pins %d, from %.3f to %.3f ns" [dict size $macros] \
       [lindex $ranked_macros 1] [lindex $ranked_macros end]]
   }
+  # Sinks by group: the SRAM clock pins and read select registers lead on
+  # purpose, capture registers behind a delay buffer lag on purpose, and the
+  # other registers hang below a clock gate or not
+  set groups {}
+  set by_branch {}
+  set rows {}
+  dict for {name latency} $latencies {
+    set branch [expr {[dict exists $::sink_branch $name] ? [dict get $::sink_branch $name] : "unknown"}]
+    if {[dict exists $macros $name]} {
+      set group "SRAM clock pin"
+    } elseif {[string match "capture delay *" $branch]} {
+      set group "capture-delayed register"
+    } elseif {[string match "*read_select_q*" $name]} {
+      set group "read select register"
+    } elseif {[string match "gate *" $branch]} {
+      set group "gated register"
+    } else {
+      set group "ungated register"
+    }
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 $latency $latency]
+    }
+    lassign [dict get $groups $group] count low high
+    dict set groups $group [list [incr count] [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+    if {![dict exists $by_branch $branch] || [dict get $by_branch $branch] < $latency} {
+      dict set by_branch $branch $latency
+    }
+    set driver [expr {[dict exists $::sink_driver $name] ? [dict get $::sink_driver $name] : "-"}]
+    lappend rows [list $name $latency $group $branch $driver]
+  }
+  puts "sinks by group:"
+  puts [format "  %-26s %6s %9s %9s %7s" group sinks earliest latest spread]
+  foreach group {"SRAM clock pin" "read select register" "capture-delayed register" "gated register" "ungated register"} {
+    if {![dict exists $groups $group]} continue
+    lassign [dict get $groups $group] count low high
+    puts [format "  %-26s %6d %9.3f %9.3f %7.3f" $group $count $low $high [expr {$high - $low}]]
+  }
+  set rows [lsort -real -index 1 $rows]
+  foreach {title part} [list "earliest" [lrange $rows 0 [expr {$worst_count - 1}]] \
+                            "latest" [lreverse [lrange $rows end-[expr {$worst_count - 1}] end]]] {
+    puts "the $worst_count $title sinks (latency ns, group, branch, driver of the leaf):"
+    foreach row $part {
+      lassign $row name latency group branch driver
+      puts [format "  %8.3f  %-26s %s  (%s, from %s)" $latency $group $name $branch $driver]
+    }
+  }
+  puts "branches with the latest sinks:"
+  # Reversed, each pair reads latency first
+  foreach {latency branch} [lrange [lreverse [lsort -real -stride 2 -index 1 $by_branch]] 0 [expr {2 * $worst_count - 1}]] {
+    puts [format "  %8.3f  %s" $latency $branch]
+  }
+
   set kinds {}
   set worst_by_kind {}
   foreach entry $slews {
