@@ -2,7 +2,11 @@
 
 BENCH_DIR := build/bench
 BENCH_TOP := pujili_ldpc_tb
-BENCH_FILES := tb/pujili_ldpc_tb.sv
+# The bound checks reach inside the RTL modules, which the flat netlists of
+# sign-off's mutation and gate-level runs do not have, so only this bench
+# compiles them and design.json does not list them
+BENCH_CHECKS := tb/pujili_ldpc_checks.sv
+BENCH_FILES := tb/pujili_ldpc_tb.sv $(BENCH_CHECKS)
 BENCH_PERIOD_NS := 6.43
 BENCH_JOBS := 2
 
