@@ -55,3 +55,48 @@ bench: $(BENCH_DIR)/obj/bench
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "all runs: $$total ms, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Sign-off's mutants 18 and 111 change no output, so only the bound checks
+# can see them. Each is applied to a copy of the RTL, where at least one of
+# the runs that reach it must fail with its check's message, after the intact
+# RTL has passed every run (bench).
+MUTANTS_DIR := build/bench_mutants
+MUTANTS := 18 111
+MUTANT_18_RUNS := restart join
+MUTANT_18_MESSAGE := forced read of port
+MUTANT_111_RUNS := axi_reset both_resets config erasures join
+MUTANT_111_MESSAGE := written back in a write-hold cycle
+MUTANT_RUN_SECONDS := 60
+MUTANT_TARGETS := $(addprefix bench-mutant-,$(MUTANTS))
+
+$(MUTANTS_DIR)/%/obj/bench: tests/bench_mutants/mutate.py $(BENCH_FILES) rtl/files.f $(BENCH_RTL)
+	@mkdir -p $(MUTANTS_DIR)/$*
+	@echo "building the bench on mutant $* in $(MUTANTS_DIR)/$*/obj"
+	@python3 tests/bench_mutants/mutate.py $* rtl $(MUTANTS_DIR)/$*/rtl
+	@verilator $(BENCH_FLAGS) --Mdir $(MUTANTS_DIR)/$*/obj --top-module $(BENCH_TOP) -o bench \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(patsubst rtl/%,$(MUTANTS_DIR)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_FILES) \
+	  > $(MUTANTS_DIR)/$*/build.log 2>&1 \
+	  || { tail -30 $(MUTANTS_DIR)/$*/build.log; echo "mutant $*: FAIL, the bench did not build"; exit 1; }
+
+.PHONY: bench-mutants $(MUTANT_TARGETS)
+bench-mutants: $(MUTANT_TARGETS)
+	@echo "bench mutants: $(MUTANTS) each caught by a bound check"
+
+$(MUTANT_TARGETS): bench-mutant-%: $(MUTANTS_DIR)/%/obj/bench bench
+	@caught=0; \
+	for run in $(MUTANT_$*_RUNS); do \
+	  log=$(MUTANTS_DIR)/$*/run.$$run.log; \
+	  timeout $(MUTANT_RUN_SECONDS) $(MUTANTS_DIR)/$*/obj/bench +case=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q -e '$(MUTANT_$*_MESSAGE)' $$log; then \
+	    echo "mutant $* $$run: caught"; caught=$$((caught + 1)); \
+	    grep -m 1 -e '$(MUTANT_$*_MESSAGE)' $$log | sed 's/^/    /'; \
+	  elif [ $$code -ne 0 ]; then \
+	    echo "mutant $* $$run: failed with exit status $$code but without the check's message ($$log)"; \
+	  else \
+	    echo "mutant $* $$run: passed"; \
+	  fi; \
+	done; \
+	if [ $$caught -eq 0 ]; then echo "mutant $*: FAIL, no run failed by its check"; exit 1; fi; \
+	echo "mutant $*: caught in $$caught of $(words $(MUTANT_$*_RUNS)) runs"
