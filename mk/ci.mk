@@ -2,17 +2,22 @@
 # failed, and the last line counts them
 
 CI_THREADS ?= 8
-CI_STEPS = model-test ci-function synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
+CI_STEPS = model-test ci-function ci-bench synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
   final-floorplan test-floorplan test-tm2-spacing test-netlist-sims test-layout-reports \
   handoff test-handoff
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-bench ci-early
 
 # The mutants take about half an hour on their own, so they run in the whole
 # sign-off (make signoff) and not at every landing
 ci-function:
 	signoff run signoff/pujili_ldpc.toml --only lock,design,bench,coverage \
 	  --out build/signoff_ci_function -j $(CI_THREADS)
+
+# The bench with its bound checks, then sign-off's mutants 18 and 111 that
+# the checks must catch. Its three builds run side by side.
+ci-bench:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target bench-mutants
 
 ci-early: place
 	signoff run signoff/pujili_ldpc.toml --early build/flow/placed.def \
