@@ -18,6 +18,7 @@ COLOURS = {
     "capture-delay leaf": (200, 0, 200),
     "power grid": (220, 30, 30),
     "other trunk": (30, 60, 230),
+    "clock leaf": (0, 190, 200),
     "signal net": (0, 150, 60),
     "cell": (240, 150, 0),
     "nothing within reach": (0, 0, 0),
@@ -165,16 +166,21 @@ def run(arguments):
                 capture_leaves.add(name)
         for layer, box, kind, width in shapes:
             near(layer, box, "other trunk", name)
+            near(layer, box, "other trunk's wire", name)
         for via, x, y in vias:
             for layer, box in layout.vias[via]:
                 near(layer, (x + box[0], y + box[1], x + box[2], y + box[3]), "other trunk", name)
+                near(layer, (x + box[0], y + box[1], x + box[2], y + box[3]), "other trunk's via", name)
 
     def on_other(name, shapes, vias):
-        for layer, box, kind, width in shapes:
-            near(layer, box, "signal net", name)
+        # A clock net that is not a trunk drives registers: a leaf
+        kind = "clock leaf" if re.match(r"(clknet_|read_tree_|sram_read_clock_|read_clock_eco_|read_capture_eco_)", name) \
+            else "signal net"
+        for layer, box, _, width in shapes:
+            near(layer, box, kind, name)
         for via, x, y in vias:
             for layer, box in layout.vias[via]:
-                near(layer, (x + box[0], y + box[1], x + box[2], y + box[3]), "signal net", name)
+                near(layer, (x + box[0], y + box[1], x + box[2], y + box[3]), kind, name)
 
     def on_special(shapes):
         for layer, box in shapes:
@@ -214,7 +220,8 @@ def run(arguments):
         if exception["net"] in capture_leaves:
             exception["cause"] = "capture-delay leaf"
         elif exception["near"]:
-            exception["cause"] = min(exception["near"], key=lambda kind: exception["near"][kind][0])
+            kinds = [kind for kind in exception["near"] if kind in COLOURS]
+            exception["cause"] = min(kinds, key=lambda kind: exception["near"][kind][0])
         else:
             exception["cause"] = "nothing within reach"
         x = (exception["box"][0] + exception["box"][2]) // 2
@@ -224,6 +231,9 @@ def run(arguments):
         if exception["cause"] == "other trunk":
             owner = exception["near"]["other trunk"][2]
             exception["same cell"] = bool(net_cells.get(exception["net"], set()) & net_cells.get(owner, set()))
+            wire = exception["near"].get("other trunk's wire", (reach + 1,))[0]
+            via = exception["near"].get("other trunk's via", (reach + 1,))[0]
+            exception["trunk shape"] = "via" if via <= wire else "wire"
         exception["strap"] = min((abs(x - centre) - half_width // 2 for centre, half_width in straps),
                                  default=None)
         exception["sram"] = min((distance(box, (x, y, x, y)) for box in macros), default=None)
@@ -251,7 +261,9 @@ def run(arguments):
 
     beside_trunk = [exception for exception in exceptions if exception["cause"] == "other trunk"]
     print(f"of {len(beside_trunk)} next to another trunk, {sum(e['same cell'] for e in beside_trunk)} next to "
-          "a trunk that shares a tree cell with it (the cell's other pin)")
+          "a trunk that shares a tree cell with it (the cell's other pin); nearest shape a via pad "
+          f"{sum(e.get('trunk shape') == 'via' for e in beside_trunk)}, a wire "
+          f"{sum(e.get('trunk shape') == 'wire' for e in beside_trunk)}")
 
     print("\n== Beside the power grid (any power shape within reach)")
     beside = [exception for exception in exceptions if "power grid" in exception["near"]]
