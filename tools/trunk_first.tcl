@@ -13,3 +13,9 @@ foreach net [clock_trunk_nets] {
 }
 set ::env(DETAILED_ROUTE_ARGS) [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -first_nets $trunk_names -no_timing]
 puts "clock trunks routed first: [llength $trunk_names]"
+
+# Keep-outs around the power grid's Metal5 shapes (GRID_KEEPOUT um)
+if { [info exists ::env(GRID_KEEPOUT)] && $::env(GRID_KEEPOUT) > 0 } {
+  source $::env(GRID_KEEPOUTS_TCL)
+  reserve_grid_keepouts $::env(GRID_KEEPOUT)
+}

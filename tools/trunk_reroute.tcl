@@ -49,15 +49,27 @@ set before [cell_census]
 
 # The flow's routing layers, and the trunks' Metal4 and Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set rerouted {}
+foreach name [read_names $::env(TRUNK_REROUTE_NETS)] {
+  dict set rerouted $name 1
+}
+# A trunk named for rerouting keeps its layers and rule, and is not held
 set held 0
 foreach name [read_names $::env(TRUNK_NETS)] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { fail "no trunk net $name" }
-  $net setDoNotTouch 1
   set_net_routing -layers Metal4-Metal5 [get_nets $name]
+  if {[dict exists $rerouted $name]} continue
+  $net setDoNotTouch 1
   incr held
 }
 if {$held == 0} { fail "no trunk net in $::env(TRUNK_NETS)" }
+
+# Keep-outs around the power grid's Metal5 shapes, as in the first routing
+if {[info exists ::env(GRID_KEEPOUT)] && $::env(GRID_KEEPOUT) > 0} {
+  source $::env(GRID_KEEPOUTS_TCL)
+  reserve_grid_keepouts $::env(GRID_KEEPOUT)
+}
 
 follow_edits
 set taken 0
@@ -72,6 +84,9 @@ foreach name [read_names $::env(TRUNK_REROUTE_NETS)] {
 }
 set result [follow_edits -detailed -route_args {-no_timing}]
 global_route -end_incremental
+if {[llength [info procs release_grid_keepouts]]} {
+  release_grid_keepouts
+}
 puts "trunk reroute: $held trunk nets held, $taken nets routed again: $result"
 if {![dict exists $result violations] || [dict get $result violations] != 0} {
   fail "routing left violations: $result"
