@@ -84,7 +84,18 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/cts_repair.tcl
 # Clock trunks, given the double rule after the tree and their layers in
 # routing
 export CLOCK_TRUNKS_TCL = $(LAYOUT_DIR)/clock_trunks.tcl
-# SRAM read clock taps, set after the tree and checked again after routing
+# SRAM read clocks after the tree: "subtree", a subtree of its own for each
+# read port with its capture registers; "taps", the pin moved up the tree
+# (route_10 and earlier). Checked again after routing.
+export READ_CLOCK_TREE ?= subtree
+export READ_SUBTREES_TCL = $(LAYOUT_DIR)/read_subtrees.tcl
+# Keep-outs this far (um) around the power grid's Metal5 shapes while
+# routing. 0.32 took the trunk exceptions beside the grid from about 80 to
+# 5 but made gated branches of the window later (skew 0.621 ns in its
+# trial), so it is off.
+export GRID_KEEPOUT ?= 0
+export GRID_KEEPOUTS_TCL = $(LAYOUT_DIR)/grid_keepouts.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/route_done.tcl
 export CLOCK_TAPS_TCL = $(LAYOUT_DIR)/clock_taps.tcl
 export READ_CLOCK_ECO_TCL = $(LAYOUT_DIR)/read_clock_eco.tcl
 # Routed ECO (runs/route_08_skew_trim.rst, runs/route_09_trunk_eco.rst): a
@@ -97,7 +108,10 @@ export SKEW_TRIM_WINDOW ?= 0.03
 export TRUNK_ECO ?= 1
 # The trunk ECO's rerouting rounds: other signal nets in the trunks' way are
 # routed again, with the trunks held (0: none; runs/route_10_trunk_reroute.rst)
-export TRUNK_REROUTE_ROUNDS ?= 2
+export TRUNK_REROUTE_ROUNDS ?= 4
+# In those rounds, other trunks in the way are routed again too
+# (runs/route_11_clock_structure.rst)
+export TRUNK_RIP_TRUNKS ?= 1
 # Where a capture delay buffer takes its clock: "plain", from the leaf net,
 # which keeps the default rule (the leaf then drives a buffer of the tree,
 # and its wires are trunk exceptions); "leaf", the same with the trunk rule

@@ -24,97 +24,107 @@ if { $trunks == 0 } {
   error "no clock trunk found"
 }
 
-# SRAM read clocks up the tree. The read data takes 5.9 ns of the cycle at
-# the slow corner, so each macro gets its read clock about 0.15 ns before the
-# registers that capture the data. Its other inputs have about 5 ns to spare.
-# Each macro takes the least early of three taps that gives that lead: its own
-# leaf, the net one level up, or a buffer of its own two levels up. A tap
-# earlier than needed only adds to the skew.
-set read_clock_lead 0.15
+# SRAM read clocks. READ_CLOCK_TREE selects the structure: "subtree" gives
+# each read port a subtree of its own with its capture registers; "taps"
+# moves each read clock pin up the built tree, as route_09 and route_10 did.
 source $::env(CLOCK_TAPS_TCL)
+set read_clock_tree [expr { [info exists ::env(READ_CLOCK_TREE)] ? $::env(READ_CLOCK_TREE) : "subtree" }]
+if { $read_clock_tree eq "subtree" } {
+  source $::env(READ_SUBTREES_TCL)
+} elseif { $read_clock_tree eq "taps" } {
+  # SRAM read clocks up the tree. The read data takes 5.9 ns of the cycle at
+  # the slow corner, so each macro gets its read clock about 0.15 ns before the
+  # registers that capture the data. Its other inputs have about 5 ns to spare.
+  # Each macro takes the least early of three taps that gives that lead: its own
+  # leaf, the net one level up, or a buffer of its own two levels up. A tap
+  # earlier than needed only adds to the skew.
+  set read_clock_lead 0.15
 
-proc move_clock_pin { pin net } {
-  $pin disconnect
-  $pin connect $net
+  proc move_clock_pin { pin net } {
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+  }
+
+  set srams {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend srams $inst
+    }
+  }
+  set taps {leaf 0 one_up 0 buffer 0}
+  set read_clock_buffers {}
   estimate_parasitics -placement
-}
-
-set srams {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend srams $inst
-  }
-}
-set taps {leaf 0 one_up 0 buffer 0}
-set read_clock_buffers {}
-estimate_parasitics -placement
-foreach inst $srams {
-  # the read port: B of the two-port macros, A of the single-port ones
-  set port B
-  set pin [$inst findITerm B_CLK]
-  if { $pin eq "NULL" } {
-    set port A
-    set pin [$inst findITerm A_CLK]
-  }
-  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
-    continue
-  }
-  set capture [capture_latency $inst $port]
-  if { $capture eq "" } {
-    error "no capture register found for [$inst getName]"
-  }
-
-  # nets above the pin's own, nearest first, as long as buffers drive them
-  set leaf [$pin getNet]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set ancestors {}
-  set net $leaf
-  while { [llength $ancestors] < 2 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-      break
+  foreach inst $srams {
+    # the read port: B of the two-port macros, A of the single-port ones
+    set port B
+    set pin [$inst findITerm B_CLK]
+    if { $pin eq "NULL" } {
+      set port A
+      set pin [$inst findITerm A_CLK]
     }
-    set net [input_net [$driver getInst]]
-    if { $net eq "NULL" } {
-      break
+    if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+      continue
     }
-    lappend ancestors $net
-  }
+    set capture [capture_latency $inst $port]
+    if { $capture eq "" } {
+      error "no capture register found for [$inst getName]"
+    }
 
-  set tap leaf
-  set latency [pin_latency $pin]
-  set one_up [lindex $ancestors 0]
-  if { $capture - $latency < $read_clock_lead && $one_up ne "" && [load_count $one_up] < 8 } {
-    move_clock_pin $pin $one_up
-    set tap one_up
+    # nets above the pin's own, nearest first, as long as buffers drive them
+    set leaf [$pin getNet]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set ancestors {}
+    set net $leaf
+    while { [llength $ancestors] < 2 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [input_net [$driver getInst]]
+      if { $net eq "NULL" } {
+        break
+      }
+      lappend ancestors $net
+    }
+
+    set tap leaf
     set latency [pin_latency $pin]
+    set one_up [lindex $ancestors 0]
+    if { $capture - $latency < $read_clock_lead && $one_up ne "" && [load_count $one_up] < 8 } {
+      move_clock_pin $pin $one_up
+      set tap one_up
+      set latency [pin_latency $pin]
+    }
+    set two_up [lindex $ancestors 1]
+    if { $capture - $latency < $read_clock_lead && $two_up ne "" && [load_count $two_up] < 8 } {
+      set name "sram_read_clock_[llength $read_clock_buffers]"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $two_up
+      set box [$pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $net
+      move_clock_pin $pin $net
+      set tap buffer
+      set latency [pin_latency $pin]
+      lappend read_clock_buffers ${name}_buffer
+    }
+    dict incr taps $tap
+    puts [format "read clock of %s: %s, lead %.3f ns" [$inst getName] $tap [expr { $capture - $latency }]]
+    if { [load_count $leaf] == 0 } {
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf
+    }
   }
-  set two_up [lindex $ancestors 1]
-  if { $capture - $latency < $read_clock_lead && $two_up ne "" && [load_count $two_up] < 8 } {
-    set name "sram_read_clock_[llength $read_clock_buffers]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $two_up
-    set box [$pin getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $net
-    move_clock_pin $pin $net
-    set tap buffer
-    set latency [pin_latency $pin]
-    lappend read_clock_buffers ${name}_buffer
+  puts "SRAM read clock taps: [dict get $taps leaf] at the leaf, [dict get $taps one_up] one level up, [dict get $taps buffer] through a buffer"
+  if { [llength $read_clock_buffers] } {
+    set_dont_touch [get_cells $read_clock_buffers]
   }
-  dict incr taps $tap
-  puts [format "read clock of %s: %s, lead %.3f ns" [$inst getName] $tap [expr { $capture - $latency }]]
-  if { [load_count $leaf] == 0 } {
-    odb::dbInst_destroy $leaf_buffer
-    odb::dbNet_destroy $leaf
-  }
-}
-puts "SRAM read clock taps: [dict get $taps leaf] at the leaf, [dict get $taps one_up] one level up, [dict get $taps buffer] through a buffer"
-if { [llength $read_clock_buffers] } {
-  set_dont_touch [get_cells $read_clock_buffers]
+} else {
+  error "READ_CLOCK_TREE is $read_clock_tree, not subtree or taps"
 }
 
 # Read select registers up the tree. They launch the read stage into the
@@ -186,6 +196,7 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(INPUT_BUFFERS_TCL)
+
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -172,6 +172,24 @@ proc raise_short_read_clocks { aim window } {
     set driver_name [$driver_inst getName]
     set parent_arrival [get_property [get_pins $driver_name/A] arrival_max_rise]
     set parent_room [expr { $parent ne "NULL" && [load_count $parent] < 8 }]
+    if { [string match read_tree_*_macro $driver_name] } {
+      # A read subtree: the macro's buffer moves from the subtree's root net
+      # to the net above the root, one stage earlier, once. It still drives
+      # the pin alone, and the capture registers are never delayed.
+      set root [[ord::get_db_block] findInst [regsub {_macro$} $driver_name _root]]
+      set above [expr { $root eq "NULL" ? "NULL" : [input_net $root] }]
+      if { $root ne "NULL" && $parent eq [[$root findITerm X] getNet] && $above ne "NULL" && [load_count $above] < 8 } {
+        $driver_inst setDoNotTouch 0
+        [$driver_inst findITerm A] disconnect
+        [$driver_inst findITerm A] connect $above
+        $driver_inst setDoNotTouch 1
+        puts [format "read clock of %s: slack %.3f ns, its buffer fed from above the subtree's root" $name $slack]
+        incr moved
+      } else {
+        puts [format "read clock of %s: slack %.3f ns, left as it is" $name $slack]
+      }
+      continue
+    }
     set master [[$driver_inst getMaster] getName]
     set larger [dict get {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 ""} $master]
     incr moved
@@ -279,7 +297,7 @@ proc trim_latest_leaves { window } {
     set inst [$driver getInst]
     set name [$inst getName]
     if { [string match read_capture_eco_* $name] || [string match read_clock_eco_* $name] \
-           || [string match sram_read_clock_* $name] } {
+           || [string match sram_read_clock_* $name] || [string match read_tree_* $name] } {
       continue
     }
     if { [dict exists $larger [[$inst getMaster] getName]] } {

@@ -32,7 +32,9 @@ Rip mode (--rip FILE): a shape of another signal net does not stop a change;
 the net is named in FILE instead, and every other signal net within the
 trunk spacing of a double-width trunk wire too. The flow's router then takes
 up those nets' wires and routes them again with the trunks held
-(tools/trunk_reroute.tcl), and the script runs again on the result.
+(tools/trunk_reroute.tcl), and the script runs again on the result. With
+--rip-trunks, another trunk net in the way is named too, and the router
+routes it again under the trunk rule with the other trunks held.
 
 Nothing else changes: every other net, via and piece of wire is written as
 read. The output lists every change, and the count of each kind and of the
@@ -166,6 +168,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--rip", help="rip mode: other signal nets in the way are taken up; "
                         "their names go to this file, for the router to route them again")
+    parser.add_argument("--rip-trunks", action="store_true",
+                        help="in rip mode, other trunk nets in the way are taken up too")
     arguments = parser.parse_args()
     try:
         return fix(arguments)
@@ -248,7 +252,7 @@ def fix(arguments):
             index.add(layer, box, net)
 
     if arguments.rip:
-        index.rippable = others
+        index.rippable = others | trunk_names if arguments.rip_trunks else others
     ndr = layout.rules.get(arguments.rule)
     if not ndr:
         raise ts.ReadError(f"no rule {arguments.rule} in the DEF")
