@@ -87,3 +87,46 @@ S4   medium   New shifts took effect while the old stream The copy happens at th
               was still being decoded, so the old target  first step, when no old step runs any more,
               failed under the new table.                 and in-flight updates are stopped.
 ==== ======== =========================================== ============================================ ==============================
+
+Third review: clock distribution
+--------------------------------
+
+The clock structure was changed after route_10 to meet the trunk rule by
+construction (runs/route_10_diagnosis.rst gives the causes), and the plan
+of the change was reviewed in the same way before it became the flow's
+default. The reviewer worked the read data path, skew, slew, IR drop and
+trunk cases with the kit's Liberty and a timing model of one read subtree.
+
+==== ======== =========================================== ============================================ ==============================
+id   severity failing case                                fix                                          covered by
+==== ======== =========================================== ============================================ ==============================
+C1   high     The plan removed only the capture-leaf      Each class got a step: the read subtrees     trunk report and trunk map of
+              (254) and SRAM-pin (7) classes of           (capture leaves, SRAM pins), rerouting       each trial
+              route_10's 837 exceptions, so at least 576  rounds that also take up a trunk in the way  (runs/route_11_clock_structure.rst)
+              were left.
+                                                          of a stack, and keep-outs around the grid's
+                                                          Metal5 shapes while routing. What is left
+                                                          stays open in signoff/pending.
+C2   high     About 70 exceptions lie on Metal5 inside a  Keep-outs on Metal5 around every grid shape  trunk map, power-grid class
+              strap column within 1 um of a rail, where   while the router runs (``GRID_KEEPOUT``),
+              a 0.40 um trunk at 0.42 um spacing needs    so that every wire stays far enough from a
+              its centre 0.93 um from the rail; padding   via stack's pad for its taper to be widened.
+              tree cells does not move a pin off a strap. Padding was tried and dropped (below).
+C3   medium   The SRAM pin comes a stage before its       The root hangs on the lowest net of its      clock tree report, sinks by
+              capture registers, so with those early the  ladder at which the capture registers come   group, at every mode and
+              pin may become the earliest sink; the plan  no later than the median register plus       corner on sign-off's
+              bounded the capture registers only from     0.05 ns, which puts the pin as late as the   extraction
+              above.                                      registers allow.
+C4   high     Moving the root up a level when the capture The root starts on the highest net of its    subtree step's log line per
+              registers came late makes the pin and its   ladder with room and only moves down, to the port (root net, capture
+              registers 0.11 to 0.25 ns earlier, which    lowest net that fits (C3).                   registers, macro, lead)
+              broke the 0.6 ns skew limit in every case
+              computed.
+C5   low      The plan did not say how the new trunk nets The subtree step gives the double rule to    trunk report (every
+              (the root's and the capture buffer's) get   both, and to any net of the tree that a root read_tree net at 0.40 um)
+              the double rule.                            turns into a trunk.
+C6   low      Padding of two sites around 5,687 tree      Tried at 2 and 4 sites: 701 and 721          runs/route_11_clock_structure.rst
+              cells costs about 0.9% of the core and      exceptions against 688 without, so it is
+              moves cells up to 24 um, with no bound.     not used.
+==== ======== =========================================== ============================================ ==============================
+

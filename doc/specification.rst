@@ -759,33 +759,51 @@ column, each over a compact quarter, the gated branches are as deep as
 the plain ones. Every copy takes the same enable and test enable, so the
 logic is unchanged.
 
-Two groups of sinks are tapped early on purpose. The read clock-to-output
-of an SRAM leaves no room for skew against its capture flops, so each
-read clock is tapped at the least early of three points that gives a
-lead of 0.15 ns over those flops: its own leaf, the net one level up, or
-a buffer of its own beside the macro, fed from the net two levels up.
-The macro inputs have about 5 ns to spare. The read select registers
-launch the read stage, the longest paths of the design, so each of their
-leaf buffers moves to the net two levels up where that net has room,
-until they lead the median lane register by 0.1 ns. Both offsets count
-in the skew limit.
+The SRAM read ports need their capture registers clocked no earlier than
+the macro, because the read data (clock-to-output 5.9 ns at the slow
+corner, with the derates) fills the cycle. Where the macro's clock and its
+capture registers' clock part high in the tree, the derates (late 1.12,
+early 0.95) cost about 0.25 ns on the paths that are not common, and an
+early tap or a delay buffer on the capture leaves had to pay for it
+(runs/route_10_diagnosis.rst). So each read port gets a subtree of its own
+once the tree is built:
 
-The SRAM taps are set before routing, on estimated wires, and routing
-moves them by up to 0.3 ns. The routed ECO therefore checks each read
-port again on the extracted layout, by the setup slack of its read data,
-which counts the derates and the common path as a lead alone does not.
-A port under 0.05 ns of slack gets its clock earlier by the smallest step
-at hand: a buffer of its own fed from one level up where it shares its
-leaf, else a larger driver, else the net one level up, as long as the pin
-stays within 0.55 ns of the latest register. Each step is routed and
-extracted before the next, for at most three rounds. A port that still
-misses setup gets its capture flops delayed once, behind a
-``sg13g2_buf_8``. Then the leaf driver of every register within 0.03 ns of
-the latest register takes the next larger buffer, in up to two rounds,
-each routed and extracted; leaves of SRAM capture flops, read taps and
-capture delays keep their size, since their delay is set on purpose. A
-wider window loads the parent buffers and makes their other branches the
-latest (runs/route_08_skew_trim.rst). The limits, at each corner
+- a root buffer (``sg13g2_buf_8``) on a net of the built tree drives a net
+  with two loads,
+- a buffer (``sg13g2_buf_4``) at the macro's read clock pin that drives
+  that pin alone, so that no SRAM pin is ever on a trunk (the pin is on
+  Metal2 under the macro's Metal3 and Metal4 obstruction, where no stack
+  can rise),
+- and a capture buffer (``sg13g2_buf_16``) that drives the leaves
+  (``sg13g2_buf_4``, 8 registers each, in order along the macro's edge) of
+  every register whose data input a read data pin drives (26 per message
+  SRAM, 60 per channel SRAM).
+
+Launch and capture then share the path down to the root's net, and the
+registers lead the macro by one stage (about 0.15 ns at the slow corner),
+which leaves about 0.1 ns of read data slack after routing. The root
+hangs on one of the nets up to four levels above the pin's old leaf that
+clock no register themselves: it starts on the highest with room for one
+more load and moves down to the lowest at which the capture registers come
+no later than the median register plus 0.05 ns, so that the macro's pin
+comes as late as its registers allow. The root's net and the capture
+buffer's net are trunks and take the double rule, as does any net of the
+tree that a root turns into a trunk. The registers' old leaves, left
+empty, are removed with the buffers above them.
+
+The read select registers launch the read stage, the longest paths of the
+design, so each of their leaf buffers moves to the net two levels up where
+that net has room, until they lead the median lane register by 0.1 ns.
+That offset counts in the skew limit.
+
+The routed ECO checks each read port again on the extracted layout, by
+the setup slack of its read data. A port under 0.05 ns of slack gets its
+macro buffer fed from the net above the subtree's root, one stage earlier,
+once. Then the leaf driver of every register within 0.03 ns of the latest
+register takes the next larger buffer, in up to two rounds, each routed
+and extracted; leaves of SRAM capture registers and the subtrees keep
+their size, since their delay is set on purpose (runs/route_08_skew_trim.rst).
+The limits, at each corner
 and mode, are:
 
 ==================================== ==========
@@ -815,20 +833,19 @@ wire that lies wholly inside the net's double-width wires and the pads of
 the vias on them (the router's taper next to a via) adds no metal and is
 part of that wire, while any part of it outside them is an exception.
 
-The router reaches these rules only in part: it routes the trunks first,
-on Metal4 and Metal5, but it narrows a trunk to the default width around a
-pin access and joins a stack to a trunk one track away by a lateral run
-on Metal3. A scripted ECO on the routed layout widens those tapers and
-moves the via up onto the pin's stack, joined to the trunk by a
-double-width Metal4 piece along the old run (or, on a Metal5 trunk, by
-the trunk's end), wherever the new metal keeps the double spacing, and
-the layout is kept only if the router's rule and wiring checks find
-nothing (runs/route_09_trunk_eco.rst). Where the new metal would come too
-near another signal net, two rounds before that ECO take up that net and
-route it again with the trunks held, and the same ECO runs on the result
-(runs/route_10_trunk_reroute.rst). The leaves that a capture delay buffer
-turns into trunks keep the default rule, which the trunk report counts as
-exceptions.
+The router reaches these rules only in part. It routes the trunks first,
+on Metal4 and Metal5, but it narrows a trunk to the default width next to
+a pin access or an obstacle, and joins a stack to a trunk one track away
+by a lateral run on Metal3. A scripted ECO on the routed layout then widens the tapers and moves each
+via up onto the pin's stack, joined to the trunk by a double-width Metal4
+piece along the old run (or, on a Metal5 trunk, by the trunk's end),
+wherever the new metal keeps the double spacing, and the layout is kept
+only if the router's rule and wiring checks find nothing
+(runs/route_09_trunk_eco.rst). Where the new metal would come too near
+another net, another trunk included, four rounds before that ECO take up
+that net and route it again with the other trunks held, and the same ECO
+runs on the result (runs/route_10_trunk_reroute.rst,
+runs/route_11_clock_structure.rst).
 
 Unit interfaces
 ---------------

@@ -65,16 +65,16 @@ nothing within 1 um     0    20       0       20
 Skew
 ----
 
-========================= ===== ======== ====== ======
-group (func, slow)        sinks earliest latest spread
-========================= ===== ======== ====== ======
-SRAM clock pins              27    1.765  2.191  0.426
-read select registers       120    1.947  2.329  0.383
-capture-delayed registers    52    2.188  2.346  0.158
-gated registers          15,558    2.098  2.355  0.257
-ungated registers        12,873    1.970  2.259  0.289
-all sinks                28,630    1.765  2.355  0.590
-========================= ===== ======== ====== ======
+========================= ====== ======== ====== ======
+group (func, slow)        sinks  earliest latest spread
+========================= ====== ======== ====== ======
+SRAM clock pins           27     1.765    2.191  0.426
+read select registers     120    1.947    2.329  0.383
+capture-delayed registers 52     2.188    2.346  0.158
+gated registers           15,558 2.098    2.355  0.257
+ungated registers         12,873 1.970    2.259  0.289
+all sinks                 28,630 1.765    2.355  0.590
+========================= ====== ======== ====== ======
 
 The registers alone spread over 0.408 ns. The ten earliest sinks are all
 SRAM clock pins (1.765 to 1.901 ns), SRAM 0's read clock first, 58 ps ahead
