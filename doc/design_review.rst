@@ -103,15 +103,15 @@ id   severity failing case                                fix                   
 C1   high     The plan removed only the capture-leaf      Each class got a step: the read subtrees     trunk report and trunk map of
               (254) and SRAM-pin (7) classes of           (capture leaves, SRAM pins), rerouting       each trial
               route_10's 837 exceptions, so at least 576  rounds that also take up a trunk in the way  (runs/route_11_clock_structure.rst)
-              were left.
-                                                          of a stack, and keep-outs around the grid's
-                                                          Metal5 shapes while routing. What is left
-                                                          stays open in signoff/pending.
+              were left.                                  of a stack, and keep-outs around the grid's
+                                                          Metal5 shapes (C2). 512 are left in the
+                                                          flow's layout, open in signoff/pending.
 C2   high     About 70 exceptions lie on Metal5 inside a  Keep-outs on Metal5 around every grid shape  trunk map, power-grid class
-              strap column within 1 um of a rail, where   while the router runs (``GRID_KEEPOUT``),
-              a 0.40 um trunk at 0.42 um spacing needs    so that every wire stays far enough from a
-              its centre 0.93 um from the rail; padding   via stack's pad for its taper to be widened.
-              tree cells does not move a pin off a strap. Padding was tried and dropped (below).
+              strap column within 1 um of a rail, where   while the router runs (``GRID_KEEPOUT``):
+              a 0.40 um trunk at 0.42 um spacing needs    at 0.32 um they took the class from about 80
+              its centre 0.93 um from the rail; padding   to 5, but the window's gated branches came
+              tree cells does not move a pin off a strap. later and the skew rose to 0.621 ns, so the
+                                                          setting is off and the class stays open.
 C3   medium   The SRAM pin comes a stage before its       The root hangs on the lowest net of its      clock tree report, sinks by
               capture registers, so with those early the  ladder at which the capture registers come   group, at every mode and
               pin may become the earliest sink; the plan  no later than the median register plus       corner on sign-off's
