@@ -112,6 +112,10 @@ export TRUNK_REROUTE_ROUNDS ?= 4
 # In those rounds, other trunks in the way are routed again too
 # (runs/route_11_clock_structure.rst)
 export TRUNK_RIP_TRUNKS ?= 1
+# A taper whose widening would leave a narrow gap in its own net fills the
+# gap (505 exceptions against 512 in its trial); off, so that the flow
+# still makes the layout of the whole run of 40a818e
+export TRUNK_GAP_FILL ?= 0
 # Where a capture delay buffer takes its clock: "plain", from the leaf net,
 # which keeps the default rule (the leaf then drives a buffer of the tree,
 # and its wires are trunk exceptions); "leaf", the same with the trunk rule

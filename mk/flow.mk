@@ -28,7 +28,7 @@ FLOW_VARIABLES = $(FLOW_RESULTS)/objects/vars.sh
 FLOW_STAMP = python3 scripts/flow_stamp.py --variables $(FLOW_VARIABLES) --results $(FLOW_RESULTS) \
 	--catalogue $(FLOW_HOME)/scripts/variables.yaml --ignore DESIGN_CONFIG PNR_FLOW_SETTINGS RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_V \
 	--stages-of CLOCK_TAPS_TCL=cts,eco READ_CLOCK_TREE=cts,eco READ_SUBTREES_TCL=cts GRID_KEEPOUT=route,trunks GRID_KEEPOUTS_TCL=route,trunks READ_CLOCK_ECO_TCL=eco READ_CAPTURE_BUFFER=eco READ_CAPTURE_TAP=eco SKEW_TRIM_WINDOW=eco CLOCK_TRUNKS_TCL=cts,grt,route TRUNK_ECO=trunks \
-	  TRUNK_REROUTE_ROUNDS=trunks TRUNK_RIP_TRUNKS=trunks FILL_CELLS=route,trunks \
+	  TRUNK_REROUTE_ROUNDS=trunks TRUNK_RIP_TRUNKS=trunks TRUNK_GAP_FILL=trunks FILL_CELLS=route,trunks \
 	  TRUNK_LAYERS_TCL=grt
 flow_settings = eval "$$(grep -E '^export ($(1))=' $(FLOW_VARIABLES))"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -138,7 +138,7 @@ $(FLOW_STAMPS)/5_5_trunks: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_VARIABLES) FORCE
 	    scripts/trunk_fix.py constraints/pujili_ldpc_func.sdc $(PNR_TRUNK_ECO_SCRIPT) $(PNR_TRUNK_REROUTE_SCRIPT) --out $@
 
 $(FLOW_RESULTS)/5_5_trunks.odb: $(FLOW_STAMPS)/5_5_trunks
-	@$(call flow_settings,TRUNK_ECO|TRUNK_REROUTE_ROUNDS|TRUNK_RIP_TRUNKS|GRID_KEEPOUT|GRID_KEEPOUTS_TCL|FILL_CELLS|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|TECH_LEF|SC_LEF|ADDITIONAL_LEFS|SLOW_LIB_FILES) \
+	@$(call flow_settings,TRUNK_ECO|TRUNK_REROUTE_ROUNDS|TRUNK_RIP_TRUNKS|TRUNK_GAP_FILL|GRID_KEEPOUT|GRID_KEEPOUTS_TCL|FILL_CELLS|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|TECH_LEF|SC_LEF|ADDITIONAL_LEFS|SLOW_LIB_FILES) \
 	  && if [ "$$TRUNK_ECO" != 1 ]; then cp $(FLOW_RESULTS)/5_4_eco.odb $@; exit 0; fi \
 	  && export TECH_LEF SC_LEF ADDITIONAL_LEFS && rm -rf $(TRUNK_ECO_WORK) && mkdir -p $(TRUNK_ECO_WORK) \
 	  && { DATABASE=$(FLOW_RESULTS)/5_4_eco.odb DEF=$(TRUNK_ECO_WORK)/routed.def \
@@ -152,6 +152,7 @@ $(FLOW_RESULTS)/5_5_trunks.odb: $(FLOW_STAMPS)/5_5_trunks
 	      python3 scripts/trunk_fix.py --def $$layout --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
 	        --nets $(TRUNK_ECO_WORK)/trunk_nets.txt --out $(TRUNK_ECO_WORK)/rip_$$round.def \
 	        --rip $(TRUNK_ECO_WORK)/rip_$$round.txt $$([ "$$TRUNK_RIP_TRUNKS" = 1 ] && echo --rip-trunks) \
+	        $$([ "$$TRUNK_GAP_FILL" = 1 ] && echo --fill-gaps) \
 	      && TRUNK_REROUTE_DEF=$(TRUNK_ECO_WORK)/rip_$$round.def TRUNK_REROUTE_NETS=$(TRUNK_ECO_WORK)/rip_$$round.txt \
 	        TRUNK_NETS=$(TRUNK_ECO_WORK)/trunk_nets.txt TRUNK_REROUTE_OUTPUT=$(TRUNK_ECO_WORK)/rerouted_$$round.def \
 	        TRUNK_ECO_THREADS=$(FLOW_THREADS) FILL_CELLS="$$FILL_CELLS" GRID_KEEPOUT=$$GRID_KEEPOUT \
@@ -160,7 +161,7 @@ $(FLOW_RESULTS)/5_5_trunks.odb: $(FLOW_STAMPS)/5_5_trunks
 	      || { rounds_ok=0; break; }; \
 	      rm -f $(TRUNK_ECO_WORK)/rip_$$round.def; layout=$(TRUNK_ECO_WORK)/rerouted_$$round.def; done \
 	    && [ $$rounds_ok = 1 ] \
-	    && python3 scripts/trunk_fix.py --def $$layout \
+	    && python3 scripts/trunk_fix.py --def $$layout $$([ "$$TRUNK_GAP_FILL" = 1 ] && echo --fill-gaps) \
 	      --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --nets $(TRUNK_ECO_WORK)/trunk_nets.txt \
 	      --out $(TRUNK_ECO_WORK)/trunks.def \
 	    && TRUNK_ECO_DEF=$(TRUNK_ECO_WORK)/trunks.def TRUNK_ECO_DRC=$(TRUNK_ECO_WORK)/rule_check.rpt \

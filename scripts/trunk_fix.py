@@ -112,14 +112,34 @@ class Index:
     def notch(self, layer, box, net, gap, ignore=()):
         """True when a shape of the same net lies apart from box but closer than gap.
 
-        Shapes in ignore (those that the change moves or takes away) do not count."""
+        Shapes in ignore (those that the change moves or takes away) do not count.
+        The shape found is kept in notch_box."""
         x1, y1, x2, y2 = box[0] - gap, box[1] - gap, box[2] + gap, box[3] + gap
         for cx in range(x1 // GRID, x2 // GRID + 1):
             for cy in range(y1 // GRID, y2 // GRID + 1):
                 for other, owner in self.cells.get((layer, cx, cy), ()):
                     if owner == net and other not in ignore and 0 < ts.distance(box, other) < gap:
+                        self.notch_box = other
                         return True
         return False
+
+
+def gap_fill(box, other, least):
+    """The rectangle that closes the gap between two boxes facing each other
+    over at least the given length, or None."""
+    if box[2] < other[0] or other[2] < box[0]:
+        if box[3] < other[1] or other[3] < box[1]:
+            return None
+        low, high = max(box[1], other[1]), min(box[3], other[3])
+        if high - low < least:
+            return None
+        left, right = (box[2], other[0]) if box[2] < other[0] else (other[2], box[0])
+        return (left, low, right, high)
+    low, high = max(box[0], other[0]), min(box[2], other[2])
+    if high - low < least:
+        return None
+    bottom, top = (box[3], other[1]) if box[3] < other[1] else (other[3], box[1])
+    return (low, bottom, high, top)
 
 
 def parse_element(line):
@@ -170,6 +190,8 @@ def main():
                         "their names go to this file, for the router to route them again")
     parser.add_argument("--rip-trunks", action="store_true",
                         help="in rip mode, other trunk nets in the way are taken up too")
+    parser.add_argument("--fill-gaps", action="store_true",
+                        help="a taper that would leave a narrow gap in its own net fills the gap")
     arguments = parser.parse_args()
     try:
         return fix(arguments)
@@ -673,14 +695,32 @@ def fix(arguments):
             if not index.clear(layer, box, name, trunk_gap[layer]):
                 skip(f"taper skipped: too near another net ({blocked_by()})", name, element[5][0], element[5][1])
                 continue
-            if index.notch(layer, box, name, rule_spacing(layer, wide[layer])):
+            fill = None
+            if index.notch(layer, box, name, rule_spacing(layer, wide[layer])) and not arguments.fill_gaps:
                 skip("taper skipped: would leave a narrow gap in its own net", name, element[5][0], element[5][1])
                 continue
+            if index.notch(layer, box, name, rule_spacing(layer, wide[layer])):
+                # A gap left between the wider taper and the net's own metal
+                # is filled, where the fill keeps clear of other nets and
+                # leaves no other gap
+                other = index.notch_box
+                fill = gap_fill(box, other, default_width(layer))
+                # the taper as drawn lies inside its wider box
+                ignore = (other, box_of_wire(element[5], default_width(layer) // 2))
+                if fill is None or not index.clear(layer, fill, name, trunk_gap[layer]) \
+                        or index.notch(layer, box, name, rule_spacing(layer, wide[layer]), ignore=ignore) \
+                        or index.notch(layer, fill, name, rule_spacing(layer, wide[layer]), ignore=ignore):
+                    skip("taper skipped: would leave a narrow gap in its own net", name, element[5][0], element[5][1])
+                    continue
             indent, lead = element[0], element[1]
             x1, y1, x2, y2 = element[5]
             end = f"( {x2} * )" if y1 == y2 else f"( * {y2} )"
             edits[number] = f"{indent}{lead}{layer} ( {x1} {y1} ) {end}"
             index.add(layer, box, name)
+            if fill is not None:
+                added.append(f"{indent}NEW {layer} ( {fill[0]} {fill[1]} ) RECT ( 0 0 {fill[2] - fill[0]} {fill[3] - fill[1]} )")
+                index.add(layer, fill, name)
+                counts["taper gap filled"] += 1
             index.commit()
             counts["taper"] += 1
             changes.append(f"taper {name} {layer} ({x1 / scale:.3f} {y1 / scale:.3f}) ({x2 / scale:.3f} {y2 / scale:.3f})")
