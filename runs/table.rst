@@ -84,6 +84,13 @@ route_10 feed buffer    full, 189k  3772.8x2358 routed    +0.02   0.00     n/a  
 route_10 leaf trim 05   full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 route_10 trial          full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      n/a      n/a      n/a
 route_10 c08ea2a run    full, 189k  3772.8x2358 GDS       +0.04   0.00     n/a     n/a      +0.027   0.00     +0.175
+route_10 release run    full, 189k  3772.8x2358 GDS       n/r     n/r      n/a     n/a      +0.027   0.00     +0.175
+route_11 subtrees       full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      n/a      n/a      n/a
+route_11 padding        full, 189k  3772.8x2358 GDS       +0.08   n/r      n/a     n/a      n/a      n/a      n/a
+route_11 pin columns    full, 189k  3772.8x2358 GDS       -0.00   n/r      n/a     n/a      n/a      n/a      n/a
+route_11 ladder         full, 189k  3772.8x2358 GDS       +0.08   n/r      n/a     n/a      n/a      n/a      n/a
+route_11 trunk rip      full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      +0.067   n/r      +0.107
+route_11 keep-outs      full, 189k  3772.8x2358 GDS       +0.08   n/r      n/a     n/a      n/a      n/a      n/a
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -132,4 +139,11 @@ route_10 feed buffer    8,967     n/r          n/r         capture delay fed by 
 route_10 leaf trim 05   8,967     0 router     62.6%       leaf rule with the leaf trim window at 0.05 ns, skew 0.605 ns, rejected
 route_10 trial          8,967     0 router     62.6%       two rounds, plain capture leaves, 837 trunk exceptions, skew 0.595 ns, the flow of e192735
 route_10 c08ea2a run    8,967     0 sign-off   62.6%       whole run of c08ea2a, SIGNOFF PASS, own checks fail on the trunk report (837), skew 0.595 ns
+route_10 release run    8,967     0 sign-off   62.6%       release run on the build of c08ea2a (see runs/releases.rst)
+route_11 subtrees       n/r       0 router     n/r         read subtrees, root three levels up, 688 trunk exceptions, skew 0.569 ns
+route_11 padding        n/r       0 router     n/r         tree cells padded by 2 and 4 sites, 701 and 721 exceptions, rejected
+route_11 pin columns    n/r       0 router     n/r         Metal4 held over trunk pins while routing, 3,552 exceptions, rejected
+route_11 ladder         9,710     0 router     n/r         read subtrees on the ladder, 591 exceptions, skew 0.559 ns
+route_11 trunk rip      9,710     0 router     n/r         rounds take up trunks, four rounds, 512 exceptions, skew 0.564 ns, kept (sign-off timing checks alone)
+route_11 keep-outs      9,710     0 router     n/r         grid keep-outs 0.32 um, 603 exceptions (5 by the grid), skew 0.621 ns, rejected
 ======================= ========= ============ =========== ===================================================
