@@ -50,6 +50,9 @@ G     E, rounds take up trunks (4 rounds) 512        347/142/87          25/166 
 H     G, grid keep-outs 0.32 um           477        359/103/17          34/153        0.678 0.460 -0.00
 I     G, grid keep-outs 0.5 um            551        401/133/25          32/178        0.596 0.329 +0.09
 J     E, grid keep-outs 0.32 um           603        488/100/19          34/233        0.621 0.289 +0.08
+M     G, keep-outs in first routing only  521        367/138/42          36/156        0.610 0.369 +0.09
+K     G, six rounds                       506        345/138/82          25/165        n/r   n/r   n/r
+L     G, gap fill in the trunk ECO        505        347/135/85          25/166        0.565 0.292 +0.09
 ===== =================================== ========== =================== ============= ===== ===== =====
 
 (skew and clock slew in ns, setup in ns from the flow's final report;
@@ -81,7 +84,14 @@ What each trial showed
   of the window's gated branches, which came up to 0.06 ns later (skew
   0.621 ns in J). With the trunks rerouted inside them (H), one trunk near
   the read select leaves took a long detour (clock slew 0.460 ns on three
-  pins). The setting is kept off.
+  pins). With the keep-outs in the first routing only (M, a local edit of
+  the rerouting round's script that was not committed), the skew was
+  0.610 ns, so the first routing's trunks themselves came out later
+  around the grid's pads. The setting is kept off.
+- Six rounds instead of four (K) and filling the narrow gaps that a
+  widened taper would leave in its own net (L, ``TRUNK_GAP_FILL``) each
+  took only 6 or 7 exceptions off; the gap fill is kept as a setting,
+  off, so that the flow still makes the layout of the whole run.
 
 G's configuration became the flow's default (commits 875bc10, 5cb1c89).
 What remains in G, by the trunk map: 190 next to a signal net, 157 next
