@@ -92,6 +92,7 @@ route_11 ladder         full, 189k  3772.8x2358 GDS       +0.08   n/r      n/a  
 route_11 trunk rip      full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      +0.067   n/r      +0.107
 route_11 keep-outs      full, 189k  3772.8x2358 GDS       +0.08   n/r      n/a     n/a      n/a      n/a      n/a
 route_11 first only     full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      n/a      n/a      n/a
+route_11 40a818e run    full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      +0.067   0.00     +0.107
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -148,4 +149,5 @@ route_11 ladder         9,710     0 router     n/r         read subtrees on the 
 route_11 trunk rip      9,710     0 router     n/r         rounds take up trunks, four rounds, 512 exceptions, skew 0.564 ns, kept (sign-off timing checks alone)
 route_11 keep-outs      9,710     0 router     n/r         grid keep-outs 0.32 um, 603 exceptions (5 by the grid), skew 0.621 ns, rejected
 route_11 first only     n/r       0 router     n/r         keep-outs in the first routing only, 521 exceptions, skew 0.610 ns, rejected
+route_11 40a818e run    9,710     0 sign-off   63.9%       whole run of 40a818e, SIGNOFF PASS, own checks fail on the trunk report (512), skew 0.582 ns on sign-off's extraction
 ======================= ========= ============ =========== ===================================================
