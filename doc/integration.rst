@@ -25,12 +25,15 @@ agree between them. Where route_09's figures differ from route_06's, they
 stand beside them, and route_09's are the ones that hold for the views
 handed over.
 
-The flow of main from commit e192735 on makes route_10, which routes again
-the nets in the clock trunks' way (runs/route_10_trunk_reroute.rst); its
-Liberty views are in views/ from commit 1ede254 on. Its whole run, from a
-clean checkout of commit c08ea2a, ended in SIGNOFF PASS with 837 trunk
-exceptions (runs/route_10_signoff.rst); it has had no release run, and its
-figures are not in this note.
+The flow of main from commit 5cb1c89 on makes route_11, in which each
+SRAM read port has a clock subtree of its own with its capture registers
+and the trunk ECO also routes again the trunks in the way of a stack
+(runs/route_11_clock_structure.rst). Its views are in views/ from commit
+40a818e on. Its whole run, from a clean checkout of commit 40a818e, ended
+in SIGNOFF PASS with 512 trunk exceptions (runs/route_11_signoff.rst); it
+has had no release run, and its figures are not in this note. route_10,
+the layout of commit c08ea2a with 837 trunk exceptions, passed its whole
+run and a release run (runs/route_10_release.rst).
 
 Outline and placement
 ---------------------
