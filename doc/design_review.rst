@@ -94,7 +94,7 @@ Third review: clock distribution
 The clock structure was changed after route_10 to meet the trunk rule by
 construction (runs/route_10_diagnosis.rst gives the causes), and the plan
 of the change was reviewed in the same way before it became the flow's
-default. The reviewer worked the read data path, skew, slew, IR drop and
+default. The review worked the read data path, skew, slew, IR drop and
 trunk cases with the kit's Liberty and a timing model of one read subtree.
 
 ==== ======== =========================================== ============================================ ==============================
