@@ -229,8 +229,8 @@ At each cadence point exactly one position enters the decoder:
 
 - the position that completes at that edge, if it is well formed;
 - otherwise an empty position with all LLRs zero. It is flagged and
-  counted as missing. Its tag is the previous position's tag plus 1
-  (modulo 64).
+  counted as missing. Its tag is the tag of the position that entered
+  the decoder before it, plus 1 (modulo 64).
 
 A position is well formed when it has exactly 24 beats, its first beat
 has ``llr_start`` and no beat after it has ``llr_start``. A beat with
