@@ -2,9 +2,9 @@
 # failed, and the last line counts them
 
 CI_THREADS ?= 8
-CI_STEPS = model-test ci-function ci-bench synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
-  final-floorplan test-floorplan test-tm2-spacing test-netlist-sims test-layout-reports \
-  handoff test-handoff
+CI_STEPS = model-test ci-function ci-bench synth equiv test-gate-copies final routed-slack test-routed-slack \
+  equiv-final ci-early check-floorplan final-floorplan test-floorplan test-tm2-spacing test-netlist-sims \
+  test-layout-reports handoff test-handoff
 
 .PHONY: ci ci-function ci-bench ci-early
 

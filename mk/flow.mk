@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(FLOW_PNR) \
 	$(PNR_FLOW_SETTINGS)
 
-.PHONY: floorplan place cts grt route final check-floorplan test-floorplan FORCE
+.PHONY: floorplan place cts grt route final check-floorplan test-floorplan routed-slack test-routed-slack FORCE
 FORCE:
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -115,9 +115,15 @@ $(FLOW_STAMPS)/5_4_eco: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(FLOW
 	@$(FLOW_STAMP) --stage route eco \
 	  --files $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_RCX_RULES) $(PNR_ECO_SCRIPT) --out $@
 
+# The ECO writes its last worst slack figures to FLOW_SLACK_REPORT. An old
+# report is removed first, so that an ECO that stops early leaves none.
+FLOW_SLACK_REPORT = $(FLOW_RESULTS)/reports/5_4_eco_slack.rpt
+
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco
+	@rm -f $(FLOW_SLACK_REPORT)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(PNR_ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_OUTPUT=$@ > /dev/null
+	  ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_OUTPUT=$@ \
+	  ECO_SLACK_REPORT=$(FLOW_SLACK_REPORT) > /dev/null
 	@grep -E 'worst slack|worst read data slack|tns' $(FLOW_RESULTS)/logs/5_4_eco.log
 
 # Clock trunk ECO, where the flow setting TRUNK_ECO is 1 (off by default): the
@@ -233,3 +239,30 @@ test-floorplan: $(FLOW_RESULTS)/placed.def $(FLOW_VARIABLES)
 	  echo "floorplan check failed on the $$fault fault, as it must"; grep -m2 '^fail' build/tests/bad_$$fault.log; \
 	  rm -f build/tests/bad_$$fault.def; \
 	done
+
+# Worst setup and hold slack after the routed ECO, each at zero or above
+# unless sign-off's pending list names it (routed-setup, routed-hold). The
+# target reads the report as it is and never runs the flow, so CI does not
+# start the flow again after a failed make final.
+routed-slack:
+	python3 scripts/check_routed_slack.py --report $(FLOW_SLACK_REPORT) --pending signoff/pending
+
+# The slack check on planted reports, as REPORT:PENDING:VERDICT
+ROUTED_SLACK_TESTS = clean:other:pass setup:other:fail hold:other:fail setup:setup:pass hold:setup:fail \
+  rounded:other:fail missing:other:fail no_hold:other:fail unparsed:other:fail clean:missing:fail
+
+test-routed-slack:
+	@mkdir -p build/tests
+	@cases=tests/cases/routed_slack; failed=0; \
+	for test in $(ROUTED_SLACK_TESTS); do \
+	  set -- $$(echo $$test | tr : ' '); log=build/tests/routed_slack_$$1_$$2.log; \
+	  python3 scripts/check_routed_slack.py --report $$cases/$$1.rpt --pending $$cases/pending_$$2 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$3 = pass ] && [ $$status -eq 0 ] && grep -q '^2 passed, 0 failed' $$log; then verdict=pass; \
+	  elif [ $$status -ne 0 ] && grep -q '^FAIL' $$log; then verdict=fail; \
+	  else verdict="exit status $$status"; fi; \
+	  if [ "$$verdict" = $$3 ]; then echo "routed slack, $$1 with pending $$2: $$verdict, as it must"; \
+	  else echo "routed slack, $$1 with pending $$2: $$verdict where it must $$3, see $$log"; failed=1; fi; \
+	  grep -E '^(pass|FAIL)' $$log | sed 's/^/  /'; \
+	done; \
+	[ $$failed -eq 0 ]
