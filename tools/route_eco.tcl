@@ -73,3 +73,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_db $::env(ECO_OUTPUT)
+
+# Figures for the routed slack check, in ns
+set slack_report [open $::env(ECO_SLACK_REPORT) w]
+puts $slack_report "# Worst slack of the routed layout after its timing ECO, ns"
+puts $slack_report [format "routed-setup %.4f" [sta::worst_slack -max]]
+puts $slack_report [format "routed-hold %.4f" [sta::worst_slack -min]]
+puts $slack_report [format "routed-tns %.4f" [sta::total_negative_slack -max]]
+close $slack_report
