@@ -78,11 +78,18 @@ quantity            format
 channel LLR         5-bit two's complement; -16 is read as -15.
                     Positive means bit 0 is more likely.
 posterior ``P``     7-bit two's complement, saturating at -63 and +63
-extrinsic ``Q``     8-bit, ``Q = P - R_old``, never saturated (range +-94)
-check message ``R`` sign and 5-bit magnitude (-31 to +31)
+extrinsic ``Q``     8-bit, ``Q = P - R_old``, never saturated (range +-78)
+check message ``R`` sign and 4-bit magnitude (-15 to +15)
 offset              2 bits, 0 to 3, reset value 1
 hard decision       1 where ``P < 0``, else 0
 =================== ====================================================
+
+The message range is chosen to fit the posterior. Every bit has column
+weight 3, so a written posterior is its channel value plus at most three
+messages and stays within +-60 (15 + 3 x 15). The saturation at +-63 is
+therefore never reached on a write, and ``Q = P - R_old`` takes out
+exactly the message that ``P`` holds. Only the values that are never
+written sit at +63 (known bits and slots that are not live).
 
 Decoding
 --------
@@ -132,7 +139,7 @@ update is:
    the others. An edge that is not written is never corrected by a
    message, because a message that is never added back would let a
    frozen bit drift to the opposite sign.
-3. ``mag[e] = min(|Q[e]|, 31)`` and ``sgn[e] = 1`` where ``Q[e] < 0``.
+3. ``mag[e] = min(|Q[e]|, 15)`` and ``sgn[e] = 1`` where ``Q[e] < 0``.
 4. ``min1`` is the smallest ``mag``, ``idx`` the lowest edge index with
    that value, and ``min2`` the smallest ``mag`` over the other eleven
    edges.
@@ -588,8 +595,9 @@ channel ring        RM_IHPSG13_1P_256x64_c2_bm_bist     3     784.48 x
 
 Message SRAM ``k`` serves lanes ``4k`` to ``4k+3``; its address is
 ``{slot[2:0], lane[1:0]}`` and its word is the stored row message:
-bits 4:0 ``m1``, 9:5 ``m2``, 13:10 ``idx``, 25:14 ``sign[0..11]``. The
-valid bit is kept in flops, one per physical slot.
+bits 3:0 ``m1``, 7:4 ``m2``, 11:8 ``idx``, 23:12 ``sign[0..11]``, and
+bits 31:24 are written as 0. The valid bit is kept in flops, one per
+physical slot.
 
 The macros' read clock-to-output is 5.26 to 5.45 ns at the slow corner,
 so read data is captured by flops next to the pins with no logic in
@@ -776,7 +784,7 @@ once the tree is built:
   can rise),
 - and a capture buffer (``sg13g2_buf_16``) that drives the leaves
   (``sg13g2_buf_4``, 8 registers each, in order along the macro's edge) of
-  every register whose data input a read data pin drives (26 per message
+  every register whose data input a read data pin drives (24 per message
   SRAM, 60 per channel SRAM).
 
 Launch and capture then share the path down to the root's net, and the

@@ -119,7 +119,7 @@ module ldpc_check_lane
   logic [E-1:0][MAG_WIDTH-1:0] q_magnitude;
 
   // Q = P - R_old and R_old - P side by side, so the magnitude needs no
-  // negation after the subtraction; it saturates at 31
+  // negation after the subtraction; it saturates at 15
   always_comb begin
     for (int port = 0; port < E; port++) begin
       logic [Q_WIDTH-1:0] posterior_wide;
@@ -128,7 +128,7 @@ module ldpc_check_lane
       posterior_wide = {posterior_q[port][P_WIDTH-1], posterior_q[port]};
       old_wide = {{(Q_WIDTH - R_WIDTH){old_r_q[port][R_WIDTH-1]}}, old_r_q[port]};
       q_value[port] = posterior_wide - old_wide;
-      // |Q| is at most 94, so seven bits of R_old - P are enough
+      // |Q| is at most 78, so seven bits of R_old - P are enough
       q_reverse[port] = old_wide[Q_WIDTH-2:0] - posterior_wide[Q_WIDTH-2:0];
       q_negative[port] = q_value[port][Q_WIDTH-1];
       absolute = q_negative[port] ? q_reverse[port] : q_value[port][Q_WIDTH-2:0];
@@ -151,7 +151,7 @@ module ldpc_check_lane
   assign first_group = minimum_group[0];
   assign last_group = minimum_group[GROUPS-1];
 
-  // a new update starts from min1 = min2 = 31 at edge 0
+  // a new update starts from min1 = min2 = 15 at edge 0
   assign base_min1 = first_group ? MAG_MAX : running_min1_q;
   assign base_min2 = first_group ? MAG_MAX : running_min2_q;
   assign base_index = first_group ? '0 : running_index_q;

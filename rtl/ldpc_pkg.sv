@@ -15,8 +15,8 @@ package ldpc_pkg;
   // number formats
   localparam int P_WIDTH = 7;
   localparam int Q_WIDTH = 8;
-  localparam int R_WIDTH = 6;
-  localparam int MAG_WIDTH = 5;
+  localparam int R_WIDTH = 5;
+  localparam int MAG_WIDTH = 4;
   localparam int EDGE_WIDTH = 4;
   localparam int SHIFT_WIDTH = 6;
   localparam int OFFSET_WIDTH = 2;
@@ -30,7 +30,7 @@ package ldpc_pkg;
   localparam int READ_SELECT_COPIES = 8;
 
   localparam logic [P_WIDTH-1:0] P_KNOWN_ZERO = 7'd63;
-  localparam logic [MAG_WIDTH-1:0] MAG_MAX = 5'd31;
+  localparam logic [MAG_WIDTH-1:0] MAG_MAX = 4'd15;
 
   // stored row message
   localparam int MESSAGE_M1 = 0;
