@@ -3,6 +3,7 @@
   "files": [
     "rtl/ldpc_pkg.sv",
     "rtl/ldpc_reset_sync.sv",
+    "rtl/ldpc_reset_delay.sv",
     "rtl/ldpc_clock_gate.sv",
     "rtl/ldpc_sram_1p_256x64.sv",
     "rtl/ldpc_sram_2p_256x32.sv",

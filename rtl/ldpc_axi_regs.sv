@@ -114,7 +114,7 @@ module ldpc_axi_regs
   assign unused_byte_address = {pair_address[1:0], s_axi_araddr[1:0]};
 
   // lone phases
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
@@ -153,7 +153,7 @@ module ldpc_axi_regs
                         && (write_address == ADDRESS_OFFSET
                             || (write_address >= ADDRESS_SHIFT_H0 && write_address <= ADDRESS_SHIFT_H2));
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       offset <= DEFAULT_OFFSET;
       shifts <= DEFAULT_SHIFTS;
@@ -228,7 +228,7 @@ module ldpc_axi_regs
     end
   end
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
@@ -246,7 +246,7 @@ module ldpc_axi_regs
     end
   end
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       s_axi_rdata <= '0;
     end else if (read_take) begin

@@ -35,9 +35,10 @@ module ldpc_event_counters (
   // the specification leaves out of the count.
   assign clear_now = clear_request && !clear_seen;
 
+  // The AXI side reads the next values, so the reset is applied here.
   always_comb begin
     for (int counter = 0; counter < 8; counter++) begin
-      if (clear_now) begin
+      if (!core_rst_n || clear_now) begin
         count_next[counter] = '0;
       end else begin
         count_next[counter] = count[counter] + {31'd0, events[counter]};
@@ -45,7 +46,7 @@ module ldpc_event_counters (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       count <= '0;
       clear_seen <= 1'b0;

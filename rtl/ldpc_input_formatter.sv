@@ -193,7 +193,9 @@ module ldpc_input_formatter (
   // counters do (see ldpc_event_counters).
   always_comb begin
     in_stream_next = in_stream;
-    if (enter_restart) begin
+    if (!core_rst_n) begin
+      in_stream_next = 1'b0;
+    end else if (enter_restart) begin
       in_stream_next = 1'b1;
     end else if (group_cut && group_ended_stream) begin
       in_stream_next = 1'b0;
@@ -210,7 +212,6 @@ module ldpc_input_formatter (
       group_phase <= '0;
       group_word <= '0;
       stream_on <= 1'b0;
-      in_stream <= 1'b0;
       cadence_count <= '0;
       stream_index <= '0;
       last_tag <= '0;
@@ -236,7 +237,6 @@ module ldpc_input_formatter (
       end else if (end_stream) begin
         stream_on <= 1'b0;
       end
-      in_stream <= in_stream_next;
       if (enter_any) begin
         cadence_count <= CADENCE_LAST;
       end else if (cadence_count != 6'd0) begin
@@ -253,6 +253,11 @@ module ldpc_input_formatter (
         next_rotation <= next_rotation_of(next_rotation);
       end
     end
+  end
+
+  // STATUS is read by the AXI side, so the reset is synchronous.
+  always_ff @(posedge core_clk) begin
+    in_stream <= in_stream_next;
   end
 
   always_ff @(posedge core_clk) begin
@@ -323,7 +328,6 @@ module ldpc_input_formatter (
       step_known <= 1'b0;
       step_empty <= 1'b0;
       step_tag <= '0;
-      restart_window <= 1'b0;
       slot_known <= '0;
       slot_empty <= '0;
       slot_rotation <= '0;
@@ -349,10 +353,6 @@ module ldpc_input_formatter (
       step_empty <= waiting_empty;
       step_tag <= waiting_tag;
 
-      // The pending flag clears at the first axi_clk edge at or after the
-      // copy, which is the end of cycle 0 or of cycle 1 of the restart step.
-      restart_window <= (waiting_valid && waiting_restart) || (step_go && step_restart);
-
       if (enter_any) begin
         slot_known[next_seq[2:0]] <= entry_known;
         slot_empty[next_seq[2:0]] <= enter_empty;
@@ -360,6 +360,23 @@ module ldpc_input_formatter (
       end
     end
   end
+
+  // The pending flag clears at the first axi_clk edge at or after the copy,
+  // which is the end of cycle 0 or of cycle 1 of the restart step. The AXI
+  // side reads the indication, so its reset is synchronous. The reset also
+  // masks it from the edge at which the other flops clear, because the copy
+  // due at the next edge is then cancelled.
+  logic restart_cycle;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      restart_cycle <= 1'b0;
+    end else begin
+      restart_cycle <= (waiting_valid && waiting_restart) || (step_go && step_restart);
+    end
+  end
+
+  assign restart_window = restart_cycle && core_rst_n;
 
   //--------------------------------------------------------------------------
   // read sequence: the new position, or the seven positions of a reload

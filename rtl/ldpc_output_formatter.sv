@@ -175,7 +175,8 @@ module ldpc_output_formatter (
   assign next_beat = send_due ? 4'd0 : beat + 4'd1;
   assign next_match = send_due ? match_now : send_match;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The outputs change only at core_clk edges, in reset too.
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       sending <= 1'b0;
       beat <= '0;

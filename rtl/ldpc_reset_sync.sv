@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges
+// Reset synchronizer: assertion and release both after two clock edges
 module ldpc_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -9,14 +9,12 @@ module ldpc_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // The pin reaches only the first stage's D input, so the synchronized
+  // reset changes at clock edges alone, and the clock must run while the
+  // pin is low.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    second_stage <= first_stage;
   end
 
   // Scan controls the reset straight from the pin.

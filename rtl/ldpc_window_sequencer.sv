@@ -279,7 +279,8 @@ module ldpc_window_sequencer
   assign offset_d = copy_now ? cfg_offset : offset_q;
   assign shifts_d = copy_now ? cfg_shifts : shifts_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The AXI side reads the applied copy, so its reset is synchronous.
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       offset_q <= DEFAULT_OFFSET;
       shifts_q <= DEFAULT_SHIFTS;

@@ -56,15 +56,26 @@ module pujili_ldpc #(
   // resets
   //--------------------------------------------------------------------------
 
+  logic core_request_n;
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
   logic port_enable;
+  logic ports_open;
 
   ldpc_reset_sync u_core_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_sync_n)
+    .rst_sync_n (core_request_n)
+  );
+
+  // The core enters reset two core_clk edges after its request, so that the
+  // AXI ports have closed first.
+  ldpc_reset_delay u_core_reset_delay (
+    .clk           (core_clk),
+    .request_n     (core_request_n),
+    .test_mode     (test_mode),
+    .rst_delayed_n (core_rst_sync_n)
   );
 
   ldpc_reset_sync u_axi_reset (
@@ -74,14 +85,15 @@ module pujili_ldpc #(
     .rst_sync_n (axi_rst_sync_n)
   );
 
-  // The AXI ports open two axi_clk edges after the later of the two resets
-  // rises, which also covers the core synchronizer.
-  ldpc_reset_sync u_port_enable (
-    .clk        (axi_clk),
-    .rst_n      (core_rst_n && axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (port_enable)
-  );
+  // The port enable falls at the first axi_clk edge that sees the core
+  // request or either reset, and rises one axi_clk edge after the later of
+  // the core and AXI resets has released. The AXI reset also closes the
+  // readies at once, one edge before the slave's flops clear.
+  always_ff @(posedge axi_clk) begin
+    port_enable <= core_request_n && core_rst_sync_n && axi_rst_sync_n;
+  end
+
+  assign ports_open = port_enable && axi_rst_sync_n;
 
   //--------------------------------------------------------------------------
   // stream side
@@ -257,7 +269,7 @@ module pujili_ldpc #(
   ldpc_axi_regs u_axi_regs (
     .axi_clk        (axi_clk),
     .axi_rst_n      (axi_rst_sync_n),
-    .port_enable    (port_enable),
+    .port_enable    (ports_open),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
