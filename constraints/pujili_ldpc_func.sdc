@@ -77,16 +77,10 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_scan_out
 
 # Resets
 set resets [get_ports {core_rst_n axi_rst_n}]
-# Reset assertion is asynchronous and release passes each domain's own synchronizer,
-# so the raw resets only get a bound of one core cycle to the synchronizers.
+# Each raw reset is asynchronous and reaches only the D input of its
+# synchronizer's first stage, so it has no input delay. The bound of one core
+# cycle keeps its wire short enough that a change is sampled by the next edge
+# or the one after, as the edge counts of the specification assume.
 set_max_delay -ignore_clock_latency 6.43 -from $resets
-# The asynchronous resets have no clock to hold against.
+# The raw resets have no clock to hold against.
 set_false_path -hold -from $resets
-# Reset assertion also clears the AXI ready and valid flops, whose outputs go
-# low at once. The master is in reset with the block, so these port-to-port
-# paths through the clear pins need no bound. Only the layout flow's timer
-# traces them (sign-off's stops at the clear pins), so only the flow reads
-# this exception.
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
-    set_false_path -from $resets -to [all_outputs]
-}

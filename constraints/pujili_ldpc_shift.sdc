@@ -64,8 +64,9 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # Resets
 set resets [get_ports {core_rst_n axi_rst_n}]
-# test_mode hands the raw resets straight to every flop and the tester holds them
-# still while it shifts, so they only get a bound of half a shift cycle.
+# test_mode hands the raw resets straight to every flop, at its clear pin or in
+# its D logic, and the tester holds them still while it shifts, so they only get
+# a bound of half a shift cycle.
 set_max_delay -ignore_clock_latency 20.0 -from $resets
 # The resets have no clock to hold against.
 set_false_path -hold -from $resets

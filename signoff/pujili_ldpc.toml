@@ -31,21 +31,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
-# Each reset port reaches only its own two-stage synchronizer and the output
-# enable synchronizer in the functional mode
+# Each reset port reaches only the first stage of its own two-stage
+# synchronizer in the functional mode, so assertion and release both pass it
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_port_enable.first_stage", "u_port_enable.second_stage"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+stages = 2
 modes = ["func"]
-reason = "asynchronous assertion, release through two stages in each domain"
+reason = "asynchronous reset pin, sampled at the first stage's D input; assertion and release both take two core_clk edges"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["axi_rst_n"]
-to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage", "u_port_enable.first_stage", "u_port_enable.second_stage"]
+to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
+stages = 2
 modes = ["func"]
-reason = "asynchronous assertion, release through two stages in each domain"
+reason = "asynchronous reset pin, sampled at the first stage's D input; assertion and release both take two axi_clk edges"
 
 [[crossing]]
 scheme = "other"
