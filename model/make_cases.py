@@ -186,8 +186,8 @@ class Scenario:
         for access in accesses:
             if access < 8:
                 raise CaseError(f"{self.name}: AXI access at {access} before edge 8")
-        if self.beats and min(self.beats) < 2:
-            raise CaseError(f"{self.name}: beat before edge 2")
+        if self.beats and min(self.beats) < model.CORE_RESET_EDGES:
+            raise CaseError(f"{self.name}: beat before edge {model.CORE_RESET_EDGES}")
 
     def check_reads(self):
         for edge, (address, mask, want, value) in sorted(self.reads.items()):
@@ -502,24 +502,26 @@ def core_reset():
     sc.write_config(200, T2)
     sc.read_applied(300, T1)
 
-    # cut position 15 and the output of position 8 (edges 744 to 752)
-    reset = 748
+    # cut position 15 and the output of position 8 (edges 744 to 752) after
+    # seven beats, as the core enters reset at reset + 4
+    reset = 746
     sc.mark(740, 1)
     p = Transmitter(T1, 5102, 0.42).next()
     sc.position(p.llrs, None, 18, edges=[737, 740, 745, 747, 748, 750, 753, 756, 757])
     sc.reset(reset, KIND_CORE_RESET)
 
-    # first counted beat at reset + 10, first AXI access at reset + 16
+    # first counted beat at reset + 12; the first AXI access, at reset + 18,
+    # keeps its distance from the end of the stream at reset + 4
     b_tx = Transmitter(T2, 5103, 0.42, tag=33)
     p = b_tx.next()
-    sc.position(p.llrs, 818, p.tag, restart=True, label=p, edges=sc.between(reset + 10, 818))
+    sc.position(p.llrs, 818, p.tag, restart=True, label=p, edges=sc.between(reset + 12, 818))
     b = [p] + [sc.send(b_tx, 818 + 48 * k) for k in range(1, 12)]
-    sc.read(reset + 16, ADDRESS_STATUS, 2)
-    sc.read(reset + 24, ADDRESS_COUNTER["POSITIONS_IN"], 0)
-    sc.read(reset + 32, ADDRESS_COUNTER["POSITIONS_OUT"], 0)
-    sc.read(reset + 40, ADDRESS_APPLIED_SHIFT[0], model.DEFAULT_CONFIG.shift_word(0))
-    sc.read(reset + 48, ADDRESS_APPLIED_OFFSET, model.DEFAULT_CONFIG.offset)
-    sc.read(reset + 56, ADDRESS_SHIFT[0], T2.shift_word(0))
+    sc.read(reset + 18, ADDRESS_STATUS, 2)
+    sc.read(reset + 26, ADDRESS_COUNTER["POSITIONS_IN"], 0)
+    sc.read(reset + 34, ADDRESS_COUNTER["POSITIONS_OUT"], 0)
+    sc.read(reset + 42, ADDRESS_APPLIED_SHIFT[0], model.DEFAULT_CONFIG.shift_word(0))
+    sc.read(reset + 50, ADDRESS_APPLIED_OFFSET, model.DEFAULT_CONFIG.offset)
+    sc.read(reset + 58, ADDRESS_SHIFT[0], T2.shift_word(0))
     sc.read_applied(900, T2)
     sc.stop(818 + 48 * 11 + 20)
 
@@ -559,8 +561,11 @@ def axi_reset():
 
 
 def both_resets():
-    """Both resets together, then core or AXI reset at the copy edge t+4 and
-    at the flag-clearing edge t+5 of restarts with a pending commit."""
+    """Both resets together, then a core or AXI reset whose flops clear at
+    the copy edge t+4 or at the flag-clearing edge t+5 of restarts with a
+    pending commit. A core reset reaches the core four edges after the pin
+    falls, an AXI reset reaches the slave four edges after the first axi_clk
+    edge that sees the pin low."""
     sc = Scenario("both_resets", 71)
     default = model.DEFAULT_CONFIG
     sc.write_config(8, T1)
@@ -582,7 +587,7 @@ def both_resets():
     sc.mark(720, 2)
     p = Transmitter(T2, 7103, 0.42).next()
     sc.position(p.llrs, 749, 21, restart=True)
-    sc.reset(753, KIND_CORE_RESET)
+    sc.reset(749, KIND_CORE_RESET)
     sc.read(770, ADDRESS_STATUS, 2)
     sc.read(778, ADDRESS_APPLIED_SHIFT[0], default.shift_word(0))
 
@@ -590,7 +595,7 @@ def both_resets():
     sc.mark(785, 3)
     p = Transmitter(T2, 7104, 0.42).next()
     sc.position(p.llrs, 813, 22, restart=True, edges=sc.between(785, 813))
-    sc.reset(818, KIND_CORE_RESET)
+    sc.reset(814, KIND_CORE_RESET)
     sc.read(842, ADDRESS_STATUS, 2)
     sc.read_applied(850, default)
 
@@ -604,7 +609,7 @@ def both_resets():
     # AXI reset at the copy edge: no copy
     sc.mark(1380, 5)
     e = stream(sc, Transmitter(T2, 7106, 0.42, tag=33), 1391, 10)
-    sc.reset(1395, KIND_AXI_RESET)
+    sc.reset(1390, KIND_AXI_RESET)
     sc.read_applied(1412, T2)
     sc.read(1444, ADDRESS_SHIFT[0], default.shift_word(0))
     sc.read(1452, ADDRESS_STATUS, 1)
@@ -613,7 +618,7 @@ def both_resets():
     # AXI reset on the clearing edge: the copy stands
     sc.mark(1860, 6)
     f = stream(sc, Transmitter(T1, 7107, 0.42, tag=43), 1871, 9)
-    sc.reset(1876, KIND_AXI_RESET)
+    sc.reset(1872, KIND_AXI_RESET)
     sc.read_applied(1892, T1)
     sc.read(1924, ADDRESS_STATUS, 1)
     sc.stop(1871 + 48 * 8 + 20)

@@ -23,6 +23,13 @@ R_MAX = 31
 DEFAULT_SHIFTS = ((31, 1, 24, 27), (38, 0, 44, 28), (17, 46, 14, 37))
 DEFAULT_OFFSET = 1
 
+# Reset timing in core_clk edges. The core is in reset from CORE_RESET_EDGES
+# after the first edge at which core_rst_n is low, and the AXI slave's flops
+# load their reset values AXI_RESET_EDGES after the first axi_clk edge (an
+# even edge) at which axi_rst_n is low.
+CORE_RESET_EDGES = 4
+AXI_RESET_EDGES = 4
+
 COUNTERS = ("POSITIONS_IN", "POSITIONS_OUT", "FRAMING_ERRORS",
             "MISSING_POSITIONS", "WINDOW_FAILURES", "FLAGGED_OUTPUTS",
             "DROPPED_POSITIONS", "RESTARTS")
@@ -463,7 +470,9 @@ class Block:
         self.copies = []
         self.stream_changes = []
         self.number = 0
-        self.core_dead_until = 1
+        self.core_dead_until = CORE_RESET_EDGES - 1
+        self.core_reset_due = None
+        self.axi_reset_due = None
         self.reset_core()
 
     # core state
@@ -671,14 +680,21 @@ class Block:
 
     def clock(self, edge, beat=None, write=None, read=None, core_reset=None, axi_reset=None):
         """Run one core_clk edge. A reset argument is its length and asserts
-        the reset from just after the previous edge. Returns the read value."""
+        the reset pin from just after the previous edge. Returns the read value."""
         if core_reset is not None:
+            self.core_reset_due = (edge + CORE_RESET_EDGES, edge + core_reset + CORE_RESET_EDGES - 1)
+        if axi_reset is not None:
+            first_axi_edge = edge + edge % 2
+            self.axi_reset_due = first_axi_edge + AXI_RESET_EDGES
+        if self.core_reset_due is not None and self.core_reset_due[0] == edge:
+            # The output flops take their reset at this edge, so the beat
+            # launched at the edge before is still sent.
+            self.send(edge)
             self.set_in_stream(False, edge)
             self.reset_core()
             self.clears.append(edge)
-            self.core_dead_until = edge + core_reset + 1
-        if axi_reset is not None:
-            self.registers = Registers()
+            self.core_dead_until = self.core_reset_due[1]
+            self.core_reset_due = None
         registers = self.registers.copy()
         applied = self.applied
         in_stream = self.in_stream
@@ -696,4 +712,7 @@ class Block:
             self.copy_clear = None
         if write is not None:
             self.write(*write, edge)
+        if self.axi_reset_due == edge:
+            self.registers = Registers()
+            self.axi_reset_due = None
         return value

@@ -268,8 +268,8 @@ class StreamTest(unittest.TestCase):
         stopped = sc.output_of(first[3])
         self.assertTrue(stopped.fail and not stopped.data.any())
 
-    def test_beats_count_from_the_third_edge_after_core_reset(self):
-        for first, expected in ((60, 1), (59, 0)):
+    def test_beats_count_from_the_fifth_edge_after_core_reset(self):
+        for first, expected in ((62, 1), (61, 0)):
             sc = Scenario("unit", 8)
             sc.reset(50, make_cases.KIND_CORE_RESET, 8)
             p = Transmitter(DEFAULT_CONFIG, 8, 0.3).next()
@@ -300,7 +300,7 @@ class StreamTest(unittest.TestCase):
             self.assertEqual(block.applied.offset == 3, copied, (end, edge))
 
     def test_core_reset_after_the_copy_keeps_the_flag(self):
-        for reset, pending, offset in ((69, True, 1), (70, True, 1), (71, False, 1)):
+        for reset, pending, offset in ((65, True, 1), (66, True, 1), (67, False, 1)):
             block = Block()
             block.registers.pending = True
             block.registers.offset = 3

@@ -12,6 +12,7 @@ module pujili_ldpc_tb;
   localparam int CADENCE = 48;
   localparam int INFO_BITS = 144;
   localparam int START_RESET_CYCLES = 16;
+  localparam int CORE_RESET_EDGES = 4;
   localparam int REPORT_LIMIT = 8;
 
   localparam logic [3:0] KIND_BEAT = 4'd1;
@@ -475,20 +476,39 @@ module pujili_ldpc_tb;
     return copy_from[at] >= 0 ? read_seen[copy_from[at]] ^ read_value[at] : read_value[at];
   endfunction
 
-  // Beats are ignored in reset and until the synchronizer has released
+  // The core's flops are in reset at edge e when core_rst_n was low at edge
+  // e - 4: two synchronizer stages and two more stages after the request.
+  function automatic bit core_in_reset(int e);
+    return e < CORE_RESET_EDGES || core_low[e - CORE_RESET_EDGES];
+  endfunction
+
+  // Beats are ignored while the core is in reset
   function automatic bit beats_ignored(int e);
-    for (int back = 0; back <= 2; back++)
-      if (e - back < 0 || core_low[e - back])
+    return core_in_reset(e);
+  endfunction
+
+  // A core reset that reaches the core in (from, to] clears what is in flight
+  function automatic bit core_reset_within(int from, int to);
+    for (int e = from + 1; e <= to; e++)
+      if (core_in_reset(e) && !core_in_reset(e - 1))
         return 1'b1;
     return 1'b0;
   endfunction
 
-  // A core reset that starts in (from, to] clears what is in flight
-  function automatic bit core_reset_within(int from, int to);
-    for (int e = from + 1; e <= to; e++)
-      if (core_low[e] && !core_low[e - 1])
-        return 1'b1;
-    return 1'b0;
+  // A reset pin low at axi_clk edge e - 4 holds the slave's flops in reset at
+  // edge e and closes the readies from edge e. The port enable adds one more
+  // axi_clk edge, so a pin low at e - 6 closes them too.
+  function automatic bit pin_low(bit pins [], int e);
+    return e < 0 || pins[e];
+  endfunction
+
+  function automatic bit axi_in_reset(int e);
+    return pin_low(axi_low, e - 4);
+  endfunction
+
+  function automatic bit ports_closed(int e);
+    return pin_low(core_low, e - 4) || pin_low(core_low, e - 6)
+           || pin_low(axi_low, e - 4) || pin_low(axi_low, e - 6);
   endfunction
 
   // Framing and cadence as the specification gives them. Positions whose
@@ -649,8 +669,9 @@ module pujili_ldpc_tb;
              e, dec_valid, dec_tag, dec_fail, dec_start, dec_data));
     end
 
-    // Nine beats a position, tag and fail held
-    if (core_low[e]) begin
+    // Nine beats a position, tag and fail held. The output flops take their
+    // reset one edge after the other core flops.
+    if (core_in_reset(e - 1)) begin
       beats_left = 0;
       head_left = 0;
     end else if (dec_valid === 1'b1 && dec_start === 1'b1) begin
@@ -691,7 +712,6 @@ module pujili_ldpc_tb;
   endtask
 
   // AXI checking, at axi_clk edges
-  int axi_edges_up;
   int write_due;
   int read_due;
   int read_from;
@@ -699,26 +719,19 @@ module pujili_ldpc_tb;
   bit data_held;
 
   task automatic check_axi(int e);
-    bit in_reset;
     bit write_expected;
     bit read_expected;
 
-    in_reset = core_low[e] || axi_low[e];
-    if (in_reset)
-      axi_edges_up = 0;
-    else
-      axi_edges_up++;
-    if (axi_low[e] || (e > 0 && axi_low[e - 1])) begin
+    if (axi_in_reset(e)) begin
       write_due = -1;
       read_due = -1;
       address_held = 1'b0;
       data_held = 1'b0;
     end
 
-    // Readies stay low in reset and until both synchronizers release
-    if (axi_edges_up <= 2 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-      report(axi_errors, $sformatf("edge %0d: a ready is high %0s", e,
-             in_reset ? "in reset" : "before the synchronizers release"));
+    // Readies stay low from the closing edge of a reset to its opening edge
+    if (ports_closed(e) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      report(axi_errors, $sformatf("edge %0d: a ready is high while the ports are closed", e));
 
     // Responses, each held with the same read data until its ready is high
     write_expected = write_due == e;
@@ -749,7 +762,7 @@ module pujili_ldpc_tb;
 
     // Readies come from flops and stand high while the slave is idle. A
     // held phase keeps the ready of its own kind low until its partner comes.
-    if (axi_edges_up >= 5) begin
+    if (!ports_closed(e)) begin
       if (s_axi_awready !== !(s_axi_bvalid || address_held) || s_axi_wready !== !(s_axi_bvalid || data_held))
         report(axi_errors, $sformatf("edge %0d: awready %0d and wready %0d with bvalid %0d, address %0s, data %0s", e,
                s_axi_awready, s_axi_wready, s_axi_bvalid, address_held ? "held" : "not held",
@@ -896,7 +909,6 @@ module pujili_ldpc_tb;
     position_start = 0;
     position_tag = '0;
     position_fail = 1'b0;
-    axi_edges_up = 0;
     write_due = -1;
     read_due = -1;
     read_from = 0;
