@@ -208,31 +208,51 @@ ports                            clock     max (ns)  min (ns)
 
 Chain 23 of the scan ports belongs to ``axi_clk`` and chains 0 to 22 to
 ``core_clk``. The resets have no budget against a clock. Each gets a bound
-of 6.43 ns from its pin to its synchronizers (20 ns in the shift mode) and
+of 6.43 ns from its pin to its synchronizer's first stage (20 ns in the
+shift mode, where the pins reach every flop) and
 no hold check, so the chip's reset nets need no balancing.
 
 Resets
 ------
 
 ================ ========== ===================== ==========================
-reset            domain     minimum length        release inside
+reset            domain     minimum length        inside
 ================ ========== ===================== ==========================
 ``core_rst_n``   core_clk   4 axi_clk cycles      two-flop synchronizer on
-                            (8 core_clk cycles)   core_clk
+                            (8 core_clk cycles)   core_clk, then two more
+                                                  stages to the core
 ``axi_rst_n``    axi_clk    4 axi_clk cycles      two-flop synchronizer on
                             (8 core_clk cycles)   axi_clk
 ================ ========== ===================== ==========================
 
-Both resets are asserted asynchronously and may come in any order, alone
-or together. Both clocks must run for the minimum length, which covers
-each synchronizer and the two-cycle hold of core signals that the AXI
-side reads. A core reset alone clears the decoder, its counters and its
-applied configuration and keeps the AXI registers. An AXI reset alone
-clears the AXI slave and the registers and leaves the decoder running.
-The full rules, and the edges at which the LLR input and the AXI slave
-take their first transfer after release, are in the specification
-(Resets) and in doc/interface.rst. While either reset is asserted, or its
-synchronizer has not released, the three AXI ready outputs are low.
+Both resets are asynchronous at the pins and may come in any order, alone
+or together. Each pin drives only the first stage of its synchronizer, so
+assertion and release both take effect a fixed number of clock edges
+later, and both clocks must run while a reset is asserted. A core reset
+alone clears the decoder, its counters and its applied configuration and
+keeps the AXI registers. An AXI reset alone clears the AXI slave and the
+registers and leaves the decoder running.
+
+Each reset closes the AXI readies before anything behind them is reset,
+so a transfer is either taken and answered or not taken at all, apart
+from a response that an AXI reset drops. Counted in ``axi_clk`` edges
+from the first one at which the pin has its new level:
+
+================ =================== ===================== ==================
+reset            last transfer       flops in reset        first transfer
+                                                           after release
+================ =================== ===================== ==================
+``core_rst_n``   edge 2              core, after core_clk  edge 4
+                                     edge 4 of the reset
+``axi_rst_n``    edge 2              AXI slave, from edge  edge 4
+                                     3
+================ =================== ===================== ==================
+
+The decoded output is cut at a ``core_clk`` edge too. The last beat of a
+core reset is taken at ``core_clk`` edge 5 and ``dec_*`` are all 0 from
+edge 6, so the deframer never sees a beat that is part old data and
+part 0. The edges of every port, and what an access in those edges gets,
+are in the specification (Resets).
 
 With ``test_mode`` high the synchronizers are bypassed and the resets
 reach every flop straight from the pins. In the shift mode the tester

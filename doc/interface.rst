@@ -29,9 +29,10 @@ port              width meaning
 
 There is no ready signal, so a beat is never refused. Positions that do
 not fit the stream (off its cadence, not well formed, or with no stream)
-are discarded and counted, as the specification describes. While the core
-is in reset, and in the first two ``core_clk`` edges after it, beats are
-ignored (specification, Resets).
+are discarded and counted, as the specification describes. Beats are
+ignored while the core is in reset, which begins four ``core_clk`` edges
+after ``core_rst_n`` falls and ends four edges after it rises
+(specification, Resets).
 
 Decoded output (east edge, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -50,8 +51,9 @@ All ``dec_*`` outputs are 0 while ``dec_valid`` is low. The first beat
 of a position is taken at the edge ``L = 296`` cycles after the edge
 that took its last LLR beat. Once its first beat is out, a position is
 always sent as nine consecutive beats, whatever the LLR input does. Only
-``core_rst_n`` cuts it: its assertion sets every ``dec_*`` output to 0
-at once.
+``core_rst_n`` cuts it. The ``dec_*`` outputs change only at ``core_clk``
+edges, in reset too: the last beat is taken at edge 5 of the reset, and
+every ``dec_*`` output is 0 from edge 6 (specification, Resets).
 
 AXI4-Lite slave (north edge, ``axi_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,8 +88,8 @@ port              width meaning
 ================= ===== ====================================================
 ``core_clk``      1     155.52 MHz datapath clock
 ``axi_clk``       1     77.76 MHz, ``core_clk`` divided by 2, edges aligned
-``core_rst_n``    1     core reset, asynchronous assertion
-``axi_rst_n``     1     AXI reset, asynchronous assertion
+``core_rst_n``    1     core reset, asynchronous, synchronized on core_clk
+``axi_rst_n``     1     AXI reset, asynchronous, synchronized on axi_clk
 ``test_mode``     1     bypasses the reset synchronizers; 0 in use
 ``scan_en``       1     scan shift enable; 0 in use
 ``scan_in``       24    scan chain inputs
@@ -126,19 +128,35 @@ keeps the last value read while ``s_axi_rvalid`` is low (0 after
 
 Every response is OKAY (``2'b00``). Addresses are byte addresses, and
 bits 1:0 are ignored. An address with no register reads 0 and ignores
-writes. While either reset is asserted or its synchronizer has not yet
-released, the three ready signals are low.
+writes.
+
+Every AXI output changes only at an ``axi_clk`` edge, in reset too. Each
+reset closes the three ready signals a fixed number of edges after its
+pin falls, and opens them a fixed number of edges after it rises. Counted
+in ``axi_clk`` edges from the first one at which the pin is low (or high
+on release):
+
+================= ======================= ======================= =====================
+reset             last transfer taken     slave flops in reset    first transfer taken
+================= ======================= ======================= =====================
+``core_rst_n``    edge 2                  never                   edge 4 after release
+``axi_rst_n``     edge 2                  from edge 3             edge 4 after release
+================= ======================= ======================= =====================
 
 The two resets act on transfers as follows:
 
 - ``core_rst_n`` alone leaves the AXI slave as it is, apart from the
-  ready signals. A lone address or data phase that was taken before stays
-  held and completes its write once the readies return, and a response
-  that is already waiting stays until the master takes it.
-- ``axi_rst_n`` drops every held phase and waiting response at once:
-  ``s_axi_bvalid``, ``s_axi_rvalid`` and ``s_axi_rdata`` go to 0. The
-  registers return to their defaults in any case, so of a write that was
-  applied before, only a counter clear that has already happened remains.
+  ready signals. The core enters reset only after the last transfer, so
+  a read taken at that edge returns the values from before the reset. A
+  lone address or data phase that was taken before stays held and
+  completes its write once the readies return, and a response that is
+  already waiting stays until the master takes it.
+- ``axi_rst_n`` drops every held phase and waiting response at edge 3:
+  ``s_axi_bvalid``, ``s_axi_rvalid`` and ``s_axi_rdata`` are 0 after it.
+  A transfer taken at edge 2 is applied and answered from the next
+  cycle, but its response is dropped at edge 3 unless the master takes
+  it there. The registers return to their defaults in any case, so of a
+  write that was applied before, only a counter clear remains.
 
 Registers
 ---------
@@ -193,7 +211,8 @@ write, and both act.
 A ``CLEAR`` write taken at edge ``w`` clears every event counted at ``w``
 or earlier (see Counters), and counting goes on from the next
 ``core_clk`` edge. The clear itself happens at that next ``core_clk``
-edge, so an ``axi_rst_n`` assertion before it can cancel the clear.
+edge, which always comes before an ``axi_rst_n`` reaches the slave, so a
+``CLEAR`` write that was taken is never cancelled.
 
 Any write to ``OFFSET`` or ``SHIFT_*`` (with any strobe bit set) clears
 the pending flag. Where that write and the core's copy meet on one edge,
@@ -315,10 +334,15 @@ register write at a restart's copy           copy takes the old value; a
 read of ``APPLIED_*`` at the copy edge       the old values
 read of ``COMMIT_PENDING`` as the flag falls 1
 ``COMMIT`` write while the flag is set       the flag stays set
-core reset between copy and flag clear       the flag stays set
-``axi_rst_n`` just after a ``CLEAR`` write   the counters are not cleared if the
-                                             reset comes before the next
-                                             ``core_clk`` edge
+core reset reaching the core at the copy     no copy, or the copy is undone; the
+edge or at the flag clear after it           flag stays set
+``axi_rst_n`` just after a ``CLEAR`` write   the counters are cleared at the next
+                                             ``core_clk`` edge, as without the
+                                             reset
+AXI transfer in the edges where a reset      taken up to ``axi_clk`` edge 2 of
+closes the ports                             the reset, then held off until
+                                             edge 4 after the release
+                                             (specification, Resets)
 beats during a reload                        taken as usual; words wait in the
                                              write queue
 position completing between cadence points   discarded as a framing error, since

@@ -340,8 +340,9 @@ its step's cycle 0 ends at edge ``t + 4``. The applied copy and the
 ``JOIN`` read happen at that edge, from the pending flag and register
 values as they stand just before it. The pending flag is cleared at the
 first rising edge of ``axi_clk`` at or after ``t + 4``, unless a
-``COMMIT`` write is taken at that same edge. A core reset between the
-copy and that edge leaves the flag set.
+``COMMIT`` write is taken at that same edge. A core reset whose edge 5
+(Resets) is ``t + 4`` prevents the copy, and one whose edge 5 is a
+clearing edge at ``t + 5`` undoes it. In both cases the flag stays set.
 
 Clocks
 ------
@@ -355,7 +356,9 @@ clock        port       period     relation
 shift        both       40 ns      scan shift mode only
 ============ ========== ========== ===========================================
 
-There is no asynchronous crossing. Signals between the two domains are
+There is no asynchronous crossing between the clocks, and the two reset
+pins, which are asynchronous, each pass a synchronizer (Resets). Signals
+between the two domains are
 timed as synchronous paths, and every signal from the core domain that
 the AXI domain must see is held for at least two core cycles.
 
@@ -410,9 +413,12 @@ against 0 ns outside, with 50 ps of uncertainty.
 Resets
 ------
 
-Each domain has its own active-low reset. Assertion is asynchronous;
-release passes a two-flop synchronizer on the domain's own clock, which
-``test_mode`` bypasses.
+Each domain has its own active-low reset pin. The pin reaches only the D
+input of the first stage of a two-flop synchronizer on the domain's own
+clock, so assertion and release both pass two stages and every flop sees
+its reset change only just after a rising edge of its clock. Both clocks
+must therefore run while a reset is asserted. ``test_mode`` bypasses the
+synchronizers and hands the pins to every flop.
 
 ================ =====================================================
 reset            effect
@@ -420,27 +426,106 @@ reset            effect
 ``core_rst_n``   clears the decoder: window, messages' valid bits,
                  formatter, output, applied configuration (defaults),
                  counters. No stream afterwards. Beats are ignored
-                 while it is asserted. Register values and a pending
-                 commit are kept.
+                 while the core is in reset. Register values and a
+                 pending commit are kept.
 ``axi_rst_n``    clears the AXI slave and the registers (defaults, no
-                 pending commit). A transfer in progress is dropped
-                 without response. The decoder and its applied copy
-                 carry on.
+                 pending commit). A held phase and a response that the
+                 master has not taken are dropped. The decoder and its
+                 applied copy carry on.
 ================ =====================================================
 
-While either reset is asserted, or either synchronizer has not yet
-released, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-low.
+The core synchronizer's output is the core's reset request. The request
+closes the AXI ports first, and the core's flops enter reset two
+``core_clk`` edges later, after two more stages, so no transfer is taken
+while the core is in reset. The ports are closed by the port enable, an
+``axi_clk`` flop that falls at the first ``axi_clk`` edge at which the
+core request, the core reset or the AXI reset is active, and rises at
+the first edge at which none is. The AXI
+synchronizer's output also holds the readies low directly, one edge
+before the slave's flops clear. On release the core leaves reset first
+and the ports open at a later ``axi_clk`` edge.
 
-Counting edges from the first rising edge of a domain's clock after its
-reset rises (edge 1): the synchronizer releases after edge 2, and the
-core takes beats from edge 3 on. An AXI transfer is taken at the third
-to fifth rising edge of ``axi_clk`` after both resets have risen, never
-earlier, and a transfer presented from the first cycle is not lost. Each reset must be held low for at least four ``axi_clk`` cycles
-(eight ``core_clk`` cycles). That covers the two-flop synchronizer of
-each domain and the two-cycle hold of core signals seen by the AXI
-domain. Memory contents are not reset and need not be: every word is
-written before it is read.
+Flops that drive an output port or that the other domain reads take their
+reset synchronously, in their D logic: all flops of the AXI slave, the
+``dec_*`` output flops, the event counters, the applied copy,
+``IN_STREAM`` and the restart indication. The values that the AXI side
+reads as next values (counters, ``IN_STREAM``) and the restart indication
+are forced to their reset values while the core reset is active. Every
+other core flop is cleared asynchronously by the synchronized core reset.
+So every path between the domains, and from a flop to an output port, is
+an ordinary synchronous path.
+
+Edges are counted from edge 1, the first rising edge of the named clock
+at which the pin has its new level. A pin that changes inside the first
+stage's setup window may be seen one edge later, which moves the whole
+table by one edge. For ``core_rst_n``:
+
+============================================ ================ ================
+at the ports                                 assertion        release
+                                             (core_clk edge)  (core_clk edge)
+============================================ ================ ================
+core reset request changes                   after 2          after 2
+AXI readies change (first ``axi_clk`` edge   after 3 or 4     after 5 or 6
+at or after 3, or after 4 on release)
+last or first AXI transfer taken             3 or 4           7 or 8
+core flops cleared or released               after 4          after 4
+last or first LLR beat taken                 4 (lost)         5
+last ``dec_*`` beat taken                    5                none
+============================================ ================ ================
+
+Beats taken at edges 1 to 4 enter the formatter and are lost with
+everything else in flight. The output flops load their reset values at
+edge 5, so every ``dec_*`` output is 0 from the edge-6 sample until a
+new position is sent. A transfer taken at the last edge is
+answered as usual, and a read taken there returns the core's values from
+before the reset. A lone phase taken earlier stays held, and a waiting
+response stays until the master takes it. The first transfer after the
+release is at the fourth ``axi_clk`` edge counted from the first one at
+which the pin is high, and reads the reset values.
+
+For ``axi_rst_n``, in ``axi_clk`` edges:
+
+============================================ ================ ================
+at the ports                                 assertion        release
+                                             (axi_clk edge)   (axi_clk edge)
+============================================ ================ ================
+AXI reset changes                            after 2          after 2
+AXI readies change                           after 2          after 3
+last or first AXI transfer taken             2                4
+slave flops load their reset values, or      3                3
+their first value after reset
+``s_axi_bvalid``, ``s_axi_rvalid`` and       after 3          no change
+``s_axi_rdata`` at 0
+registers at their defaults for the core     after 3          no change
+============================================ ================ ================
+
+A transfer taken at edge 2 is applied, and its response is presented
+after edge 2 and dropped at edge 3 unless the master takes it there. The
+registers then return to their defaults, so of a write taken at edge 2
+only a counter clear remains. The core sees the defaults from the first
+``core_clk`` edge after edge 3, so a copy at edge 3 itself takes the old
+values.
+
+When both resets are released, the later release sets the first
+transfer. Each reset must be held low for at least four ``axi_clk``
+cycles (eight ``core_clk`` cycles), so that its effect has reached every
+flop before the pin rises:
+
+============================================= ============ ===========
+item                                          core_rst_n   axi_rst_n
+                                              (core_clk)   (axi_clk)
+============================================= ============ ===========
+edge lost to the first stage's setup window   1            1
+synchronizer                                  2            2
+two more core stages                          2            0
+edge at which the synchronous resets load     1            1
+needed                                        6            4
+required                                      8            4
+============================================= ============ ===========
+
+The ports are closed by edge 5 of a core reset at the latest, within the
+same six edges. Memory contents are not reset and need not be: every
+word is written before it is read.
 
 Modes
 -----
