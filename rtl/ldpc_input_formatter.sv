@@ -6,7 +6,9 @@
 // Nine cycles after the entry the position is read back into the staging
 // buffer and loaded into its slot, and a reload reads the seven positions of
 // the window instead, oldest first.
-module ldpc_input_formatter (
+module ldpc_input_formatter #(
+  parameter int E = 3
+) (
   input  logic                core_clk,
   input  logic                core_rst_n,
 
@@ -53,7 +55,9 @@ module ldpc_input_formatter (
   localparam int WORDS = 16;
   localparam int BANKS = 3;
   localparam logic [4:0] POSITION_BEATS = 5'd24;
-  localparam logic [5:0] CADENCE_LAST = 6'd47;
+  localparam int STEP_CYCLES = ldpc_pkg::cycles_per_step(E);
+  localparam int CADENCE_WIDTH = $clog2(STEP_CYCLES);
+  localparam logic [CADENCE_WIDTH-1:0] CADENCE_LAST = CADENCE_WIDTH'(STEP_CYCLES - 1);
   localparam logic [2:0] LOAD_WAIT = 3'd7;
   localparam logic [6:0] LAST_WORD_NEW = 7'd15;
   localparam logic [6:0] LAST_WORD_RELOAD = 7'd111;
@@ -153,7 +157,7 @@ module ldpc_input_formatter (
 
   logic       stream_on;
   logic       in_stream;
-  logic [5:0] cadence_count;
+  logic [CADENCE_WIDTH-1:0] cadence_count;
   logic [2:0] stream_index;
   logic [5:0] last_tag;
   logic [3:0] next_seq;
@@ -174,7 +178,7 @@ module ldpc_input_formatter (
   logic       entry_known;
   logic [5:0] entry_tag;
 
-  assign cadence_point = stream_on && cadence_count == 6'd0;
+  assign cadence_point = stream_on && cadence_count == '0;
   assign restart_receiving = beats_after != 5'd0 && !group_complete && restart_after;
   assign well_formed = group_complete && headed_after;
   assign enter_restart = well_formed && restart_after;
@@ -239,8 +243,8 @@ module ldpc_input_formatter (
       in_stream <= in_stream_next;
       if (enter_any) begin
         cadence_count <= CADENCE_LAST;
-      end else if (cadence_count != 6'd0) begin
-        cadence_count <= cadence_count - 6'd1;
+      end else if (cadence_count != '0) begin
+        cadence_count <= cadence_count - 1'b1;
       end
       if (enter_restart) begin
         stream_index <= 3'd1;

@@ -1,10 +1,12 @@
 // Output formatter. Every step queues its new position's sequence number and
-// tag with the time its first beat is due, 291 cycles after the step_go
-// cycle, which puts the first beat at t + 296. The engine's result for that
-// position arrives three cycles before; the position leaves as nine beats of
-// 16 bits, with zero data and dec_fail when no result of its sequence number
-// is held.
-module ldpc_output_formatter (
+// tag with the time its first beat is due, six steps and three cycles after
+// the step_go cycle, which puts the first beat at t + 6P + 8 (t + 296 at
+// E = 3). The engine's result for that position arrives three cycles before;
+// the position leaves as nine beats of 16 bits, with zero data and dec_fail
+// when no result of its sequence number is held.
+module ldpc_output_formatter #(
+  parameter int E = 3
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -32,18 +34,24 @@ module ldpc_output_formatter (
   output logic         event_flagged_output
 );
 
-  localparam int QUEUE_DEPTH = 16;
-  localparam logic [8:0] SEND_DELAY = 9'd291;
+  localparam int SEND_CYCLES = 6 * ldpc_pkg::cycles_per_step(E) + 3;
+  localparam int TIME_WIDTH = $clog2(SEND_CYCLES + 1);
+  localparam logic [TIME_WIDTH-1:0] SEND_DELAY = TIME_WIDTH'(SEND_CYCLES);
   localparam logic [3:0] LAST_BEAT = 4'd8;
 
+  // Positions enter at least 23 cycles apart, so at most SEND_CYCLES / 23 + 1
+  // wait at once (13 at E = 3, 38 at E = 1).
+  localparam int QUEUE_DEPTH = 2 ** $clog2(SEND_CYCLES / 23 + 1);
+  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+
   // cycle count, only compared with due times
-  logic [8:0] now;
+  logic [TIME_WIDTH-1:0] now;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       now <= '0;
     end else begin
-      now <= now + 9'd1;
+      now <= now + 1'b1;
     end
   end
 
@@ -51,13 +59,12 @@ module ldpc_output_formatter (
   // position queue
   //--------------------------------------------------------------------------
 
-  // Positions enter at least 23 cycles apart, so at most 13 wait at once.
   logic [QUEUE_DEPTH-1:0][3:0] queue_seq;
   logic [QUEUE_DEPTH-1:0][5:0] queue_tag;
-  logic [QUEUE_DEPTH-1:0][8:0] queue_due;
-  logic [3:0]                  queue_head;
-  logic [3:0]                  queue_tail;
-  logic [4:0]                  queue_count;
+  logic [QUEUE_DEPTH-1:0][TIME_WIDTH-1:0] queue_due;
+  logic [QUEUE_WIDTH-1:0]      queue_head;
+  logic [QUEUE_WIDTH-1:0]      queue_tail;
+  logic [QUEUE_WIDTH:0]        queue_count;
   logic [QUEUE_DEPTH-1:0]      due_now;
   logic                        send_due;
 
@@ -68,7 +75,7 @@ module ldpc_output_formatter (
     end
   end
 
-  assign send_due = queue_count != 5'd0 && due_now[queue_head];
+  assign send_due = queue_count != '0 && due_now[queue_head];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -77,12 +84,12 @@ module ldpc_output_formatter (
       queue_count <= '0;
     end else begin
       if (step_go) begin
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
       if (send_due) begin
-        queue_head <= queue_head + 4'd1;
+        queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + {4'd0, step_go} - {4'd0, send_due};
+      queue_count <= queue_count + (QUEUE_WIDTH + 1)'(step_go) - (QUEUE_WIDTH + 1)'(send_due);
     end
   end
 
@@ -207,7 +214,7 @@ module ldpc_output_formatter (
   end
 
   assert property (@(posedge core_clk)
-                   !(step_go && queue_count == 5'(QUEUE_DEPTH)))
+                   !(step_go && queue_count == (QUEUE_WIDTH + 1)'(QUEUE_DEPTH)))
     else $error("output queue full");
 
   assert property (@(posedge core_clk)

@@ -112,7 +112,9 @@ module pujili_ldpc #(
   logic             event_dropped;
   logic             event_restart;
 
-  ldpc_input_formatter u_input_formatter (
+  ldpc_input_formatter #(
+    .E (E)
+  ) u_input_formatter (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
     .llr_valid           (llr_valid),
@@ -212,7 +214,9 @@ module pujili_ldpc #(
   logic event_position_out;
   logic event_flagged_output;
 
-  ldpc_output_formatter u_output_formatter (
+  ldpc_output_formatter #(
+    .E (E)
+  ) u_output_formatter (
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_sync_n),
     .step_go              (step_go),
