@@ -47,8 +47,9 @@ port              width meaning
 ================= ===== ====================================================
 
 All ``dec_*`` outputs are 0 while ``dec_valid`` is low. The first beat
-of a position is taken at the edge ``L = 296`` cycles after the edge
-that took its last LLR beat. Once its first beat is out, a position is
+of a position is taken at the edge ``L`` cycles after the edge that took
+its last LLR beat, where L = 6P + 8 and P = 144/E is the length of a
+step (296 cycles at E = 3). Once its first beat is out, a position is
 always sent as nine consecutive beats, whatever the LLR input does. Only
 ``core_rst_n`` cuts it: its assertion sets every ``dec_*`` output to 0
 at once.
@@ -274,7 +275,8 @@ counter                 counted at
 ``DROPPED_POSITIONS``   ``t + 1``
 ``RESTARTS``            ``t + 1``
 ``WINDOW_FAILURES``     the end of the decision cycle (cycle 0 of the next
-                        step)
+                        step, or of the step that would follow the last
+                        one of a stream)
 ``POSITIONS_OUT``       the edge that takes the first output beat
 ``FLAGGED_OUTPUTS``     the edge that takes the first output beat
 ======================= =================================================

@@ -192,8 +192,10 @@ hard decisions of its channel values. It is flagged.
 A target that is not live (a position of an earlier stream) gives no
 result, so it leaves with zero data and ``dec_fail``. A stream that ends
 without a restart (a restart in progress at a cadence point) still has
-its last step's target decided in the step's 48th cycle. A failure
-there is counted, and no reload follows.
+its last step's target decided at the edge where the next step's
+decision would fall, which is edge ``C + 4`` for the cadence point
+``C`` that ends the stream. A failure there is counted at that edge, and
+no reload follows.
 
 Reference order of a step
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +224,7 @@ Cadence
 
 Within a stream, positions complete exactly P = 144/E cycles apart
 (48 at E = 3). The completion of the position with ``llr_restart`` sets
-the cadence: cadence point ``C(k) = C(0) + 48k`` is where position ``k``
+the cadence: cadence point ``C(k) = C(0) + kP`` is where position ``k``
 of the stream must complete.
 
 At each cadence point exactly one position enters the decoder:
@@ -296,9 +298,10 @@ Latency and output
 
 If a position completes at clock edge ``t`` (for an empty position: its
 cadence point), the first beat of its output is taken at edge
-``t + L`` with L = 296 cycles. L is at most six steps plus 10 cycles
-(298), and is the same for every position: decoded, flagged, empty,
-reloaded or stopped by a restart.
+``t + L`` with L = 6P + 8 cycles, which is 296 at E = 3, 440 at E = 2
+and 872 at E = 1. L is at most six steps plus 10 cycles, and is the same
+for every position: decoded, flagged, empty, reloaded or stopped by a
+restart.
 
 A position leaves as nine consecutive beats with ``dec_valid`` high.
 Beat ``k`` carries information bits ``16k`` to ``16k+15``, bit ``16k+i``
@@ -311,8 +314,9 @@ Positions that are stopped by a restart leave with ``dec_data`` zero.
 Throughput
 ~~~~~~~~~~
 
-One position (144 information bits) every 48 cycles at 155.52 MHz is
-466.56 Mb/s, above the 465 Mb/s of one carrier.
+One position (144 information bits) every P cycles at 155.52 MHz is
+466.56 Mb/s at E = 3, above the 465 Mb/s of one carrier. E = 2 gives
+311.04 Mb/s and E = 1 gives 155.52 Mb/s.
 
 Configuration
 -------------
@@ -494,7 +498,8 @@ module                      contents
 Schedule within a step
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A step is 144/E = 48 cycles. Update ``u`` (0 to 11) starts in cycle
+A step is P = 144/E cycles, and this section describes E = 3 (48
+cycles). Update ``u`` (0 to 11) starts in cycle
 ``4u``. Its edges are handled E = 3 at a time as column groups (group
 ``g`` holds edges ``3g`` to ``3g+2``):
 
