@@ -48,8 +48,10 @@ class CaseError(Exception):
 
 
 class Scenario:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, edges=model.EDGES, limit=model.R_MAX):
         self.name = name
+        self.edges = edges
+        self.limit = limit
         self.random = random.Random(seed)
         self.beats = {}
         self.writes = {}
@@ -142,9 +144,9 @@ class Scenario:
         self.validate()
         resets = {edge: (kind, length) for edge, kind, length in self.resets}
         last_beat = max(self.beats) if self.beats else 0
-        horizon = max([self.minimum_end, last_beat + model.LATENCY + 64]
+        horizon = max([self.minimum_end, last_beat + model.latency(self.edges) + 64]
                       + list(self.reads) + list(self.writes))
-        block = Block()
+        block = Block(self.edges, self.limit)
         for edge in range(horizon + 1):
             kind, length = resets.get(edge, (None, None))
             read = self.reads.get(edge)

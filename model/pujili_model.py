@@ -12,13 +12,14 @@ POSITION_BITS = COLUMNS * Z
 INFO_BITS = 3 * Z
 BEATS = 24
 OUTPUT_BEATS = 9
+EDGES = 3
 STEP_CYCLES = 48
 STEP_DELAY = 4
 LATENCY = 296
 KNOWN_PERIOD = 8
 LAYER_ORDER = (0, 3, 1, 4, 2, 5) * 2
 P_MAX = 63
-R_MAX = 31
+R_MAX = 15
 
 DEFAULT_SHIFTS = ((31, 1, 24, 27), (38, 0, 44, 28), (17, 46, 14, 37))
 DEFAULT_OFFSET = 1
@@ -26,6 +27,16 @@ DEFAULT_OFFSET = 1
 COUNTERS = ("POSITIONS_IN", "POSITIONS_OUT", "FRAMING_ERRORS",
             "MISSING_POSITIONS", "WINDOW_FAILURES", "FLAGGED_OUTPUTS",
             "DROPPED_POSITIONS", "RESTARTS")
+
+
+def step_cycles(edges):
+    """Cycles per position when each check lane takes E edges a cycle."""
+    return INFO_BITS // edges
+
+
+def latency(edges):
+    """Completion to first output beat: six steps and eight cycles."""
+    return 6 * step_cycles(edges) + 8
 
 
 # Code
@@ -243,7 +254,8 @@ class Capture:
 class Window:
     """The eight slots, their messages and the layered updates of a step."""
 
-    def __init__(self):
+    def __init__(self, limit=R_MAX):
+        self.limit = limit
         self.positions = {}
         self.newest = None
         self.joined = False
@@ -317,12 +329,12 @@ class Window:
             r_old = np.zeros((Z, 12), dtype=np.int64)
 
         q = np.where(written[None, :], values - r_old, values)
-        magnitude = np.minimum(np.abs(q), R_MAX)
+        magnitude = np.minimum(np.abs(q), self.limit)
         negative = q < 0
         idx = np.argmin(magnitude, axis=1)
         min1 = magnitude[np.arange(Z), idx]
         others = magnitude.copy()
-        others[np.arange(Z), idx] = R_MAX + 1
+        others[np.arange(Z), idx] = self.limit + 1
         min2 = others.min(axis=1)
         m1 = np.maximum(min1 - self.config.offset, 0)
         m2 = np.maximum(min2 - self.config.offset, 0)
@@ -452,7 +464,11 @@ class Output:
 class Block:
     """The whole block at clock-edge level: stream rules, window, output, registers."""
 
-    def __init__(self):
+    def __init__(self, edges=EDGES, limit=R_MAX):
+        self.edges = edges
+        self.step_cycles = step_cycles(edges)
+        self.latency = latency(edges)
+        self.limit = limit
         self.registers = Registers()
         self.events = {name: [] for name in COUNTERS}
         self.clears = [-1]
@@ -472,7 +488,7 @@ class Block:
         self.group = None
         self.stream = None
         self.in_stream = False
-        self.window = Window()
+        self.window = Window(self.limit)
         self.applied = DEFAULT_CONFIG
         self.steps = {}
         self.capture = None
@@ -547,12 +563,12 @@ class Block:
         entry = Entry(edge, self.number, self.stream.index, tag, empty, restart, llrs, label)
         self.number += 1
         self.stream.index += 1
-        self.stream.point = edge + STEP_CYCLES
+        self.stream.point = edge + self.step_cycles
         self.stream.tag = tag
         self.count("POSITIONS_IN", edge)
         self.entries.append(entry)
         self.steps[edge + STEP_DELAY] = entry
-        self.sending.append(Output(entry, edge + LATENCY))
+        self.sending.append(Output(entry, edge + self.latency))
         return entry
 
     # steps and decisions
@@ -596,7 +612,7 @@ class Block:
                                   load_value(entry.llrs, entry.known, entry.empty))
         position.flagged = entry.empty or (self.window.joined and entry.index < 2)
         self.window.enter(position, entry.restart, failed)
-        self.capture = self.window.capture(edge + STEP_CYCLES)
+        self.capture = self.window.capture(edge + self.step_cycles)
 
     # output
 

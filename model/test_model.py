@@ -134,10 +134,10 @@ def live_window(values, joined=False, known=()):
     return window
 
 
-def reference_row(values, written, old, offset):
+def reference_row(values, written, old, offset, limit=model.R_MAX):
     """Scalar layer update of one row: values and old messages of 12 edges."""
     q = [values[e] - old[e] if written[e] else values[e] for e in range(12)]
-    magnitude = [min(abs(v), 31) for v in q]
+    magnitude = [min(abs(v), limit) for v in q]
     idx = magnitude.index(min(magnitude))
     min2 = min(magnitude[e] for e in range(12) if e != idx)
     m1 = max(magnitude[idx] - offset, 0)
@@ -188,6 +188,19 @@ class LayerTest(unittest.TestCase):
         self.assertEqual((idx, m1, m2), (1, 2, 2))
         self.assertEqual(new[0], -2)
         self.assertEqual(new[1], 2)
+
+    def test_message_magnitude_limit(self):
+        self.assertEqual(model.R_MAX, 15)
+        row = [40, -38, 20, 17, 63, 63, 63, 63, 63, 63, 63, 63]
+        _, new, m1, m2, idx = reference_row(row, [True] * 12, [0] * 12, 1)
+        self.assertEqual((idx, m1, m2), (0, 14, 14))
+        self.assertEqual(max(abs(v) for v in new), 14)
+        values = [np.full(192, 60) for _ in range(8)]
+        window = live_window(values)
+        window.update(0)
+        owner = window.slot(0)
+        self.assertTrue((owner.m1 == 14).all() and (owner.m2 == 14).all())
+        self.assertTrue((window.slot(0).posterior == 63).all())
 
     def test_past_and_known_columns_are_never_corrected(self):
         # Slot -2 holds +6 everywhere. Were it corrected by the owner's old
@@ -312,6 +325,53 @@ class StreamTest(unittest.TestCase):
             self.assertEqual((block.registers.pending, block.applied.offset), (pending, offset), reset)
 
 
+class EdgesTest(unittest.TestCase):
+    def test_step_and_latency_follow_edges(self):
+        self.assertEqual([model.step_cycles(e) for e in (1, 2, 3)], [144, 72, 48])
+        self.assertEqual([model.latency(e) for e in (1, 2, 3)], [872, 440, 296])
+        self.assertEqual((model.step_cycles(model.EDGES), model.latency(model.EDGES)),
+                         (model.STEP_CYCLES, model.LATENCY))
+
+    def test_stream_on_the_cadence_of_each_edge_count(self):
+        for edges in (1, 2):
+            step = model.step_cycles(edges)
+            start = step + 16
+            sc = Scenario("unit", 12, edges=edges)
+            tx = Transmitter(DEFAULT_CONFIG, 12, 0.3, tag=9)
+            sent = []
+            for k in range(16):
+                if k == 5:
+                    tx.next()
+                else:
+                    sent.append(sc.send(tx, start + step * k, restart=k == 0, span=step))
+            sc.stop(start + step * 15 + 20)
+            sc.run()
+            block = sc.block
+            self.assertEqual([entry.edge for entry in block.entries], [start + step * k for k in range(16)])
+            self.assertEqual(block.events["MISSING_POSITIONS"], [start + step * 5])
+            for output in block.outputs:
+                self.assertEqual(output.edge, output.entry.edge + model.latency(edges), edges)
+            beats = [edge for edge, _ in block.beats]
+            self.assertEqual(beats[:9], list(range(start + model.latency(edges), start + model.latency(edges) + 9)))
+            for tx_position in sent[:4]:
+                output = sc.output_of(tx_position)
+                self.assertTrue(not output.fail and (output.data == tx_position.info).all(), edges)
+
+    def test_a_late_position_misses_its_cadence_point(self):
+        for edges, late in ((2, 40), (1, 100)):
+            step = model.step_cycles(edges)
+            sc = Scenario("unit", 13, edges=edges)
+            tx = Transmitter(DEFAULT_CONFIG, 13, 0.3)
+            start = step + 16
+            for k in range(8):
+                sc.send(tx, start + step * k + (late if k == 3 else 0), restart=k == 0,
+                        span=step - late if k == 4 else step)
+            sc.stop(start + step * 7 + 20)
+            sc.run()
+            self.assertEqual(sc.block.events["MISSING_POSITIONS"], [start + step * 3], edges)
+            self.assertEqual(sc.block.events["FRAMING_ERRORS"], [start + step * 3 + late], edges)
+
+
 class CaseTest(unittest.TestCase):
     def test_known_bits_of_decoded_positions_are_zero(self):
         sc = make_cases.workload()
@@ -348,7 +408,7 @@ def compare_cases(new, committed):
     names = sorted(os.listdir(new))
     differences = []
     for name in names:
-        for file in ("stim.hex", "expect.hex", "counts.hex"):
+        for file in sorted(os.listdir(os.path.join(new, name))):
             a = os.path.join(new, name, file)
             b = os.path.join(committed, name, file)
             if not os.path.exists(b) or not filecmp.cmp(a, b, shallow=False):
