@@ -52,6 +52,7 @@ class Scenario:
         self.name = name
         self.edges = edges
         self.limit = limit
+        self.sent_bits = False
         self.random = random.Random(seed)
         self.beats = {}
         self.writes = {}
@@ -252,11 +253,27 @@ class Scenario:
     def count_lines(self):
         return [f"{self.block.counter(name, self.end + 1):08x}" for name in COUNTERS]
 
+    def sent_lines(self):
+        lines = []
+        for output in self.block.outputs:
+            tx = output.entry.label
+            if tx is None or output.entry.empty:
+                continue
+            bits = sum(int(b) << i for i, b in enumerate(tx.info))
+            lines.append(f"{output.edge << 144 | bits:044x}")
+        return lines + ["f" * 44]
+
+    def files(self):
+        files = [("stim.hex", self.stim_lines()), ("expect.hex", self.expect_lines()),
+                 ("counts.hex", self.count_lines())]
+        if self.sent_bits:
+            files.append(("sent.hex", self.sent_lines()))
+        return files
+
     def write_files(self, folder):
         path = os.path.join(folder, self.name)
         os.makedirs(path, exist_ok=True)
-        for name, lines in (("stim.hex", self.stim_lines()), ("expect.hex", self.expect_lines()),
-                            ("counts.hex", self.count_lines())):
+        for name, lines in self.files():
             with open(os.path.join(path, name), "w") as handle:
                 handle.write(HEADER + "\n".join(lines) + "\n")
 
@@ -850,9 +867,97 @@ def erasures():
     return sc
 
 
+def full_scale(tx):
+    """LLRs of +15 for a 0 and -15 for a 1, with no channel error."""
+    tx.llrs = [15 if bit == 0 else -15 for bit in tx.code]
+
+
+def expect_sent(scenario):
+    """No output without dec_fail differs from what was sent."""
+    wrong = scenario.statistics()["wrong"]
+    if wrong:
+        raise CaseError(f"{scenario.name}: {wrong} positions leave wrong without dec_fail")
+
+
+def clean_stream(edges):
+    """Full-scale LLRs on the cadence of E = 1 or 2, with a missing position
+    and a second stream restarted on the old cadence."""
+    step = model.step_cycles(edges)
+    sc = Scenario(f"e{edges}_clean", 120 + edges, edges=edges)
+    sc.sent_bits = True
+    tx = Transmitter(model.DEFAULT_CONFIG, 12000 + edges, 0.42, tag=50)
+    start = step + 16
+    sent = []
+    for k in range(28):
+        p = tx.next()
+        full_scale(p)
+        if k != 17:
+            sc.position(p.llrs, start + step * k, p.tag, restart=k == 0, span=step, label=p)
+            sent.append(p)
+    second = Transmitter(model.DEFAULT_CONFIG, 12010 + edges, 0.42, tag=20)
+    restart_at = start + step * 28
+    for k in range(12):
+        p = second.next()
+        full_scale(p)
+        sc.position(p.llrs, restart_at + step * k, p.tag, restart=k == 0, span=step, label=p)
+        sent.append(p)
+    sc.stop(restart_at + step * 11 + 20)
+
+    sc.run()
+    expect_decoded(sc, sent[:16] + sent[27:33])
+    expect_sent(sc)
+    return sc
+
+
+def noisy_stream(edges):
+    """A Gaussian channel on the cadence of E = 1 or 2, with at least one
+    window failure and its rollback."""
+    step = model.step_cycles(edges)
+    for attempt in range(1, 40):
+        sc = Scenario(f"e{edges}_noisy", 130 + edges + 10 * attempt, edges=edges)
+        tx = Transmitter(model.DEFAULT_CONFIG, 13000 + 100 * edges + attempt, 0.56, tag=30)
+        start = step + 16
+        for k in range(36):
+            sc.send(tx, start + step * k, restart=k == 0, span=step)
+        sc.stop(start + step * 35 + 20)
+        sc.run()
+        statistics = sc.statistics()
+        if 1 <= statistics["failures"] <= 2 and statistics["wrong"] == 0:
+            return sc
+    raise CaseError(f"e{edges}_noisy: no attempt fails once or twice without a wrong output")
+
+
+def saturated_stream():
+    """Full-scale LLRs and one wrong sign at magnitude 15 in position 13,
+    which must be corrected without a window failure."""
+    sc = Scenario("saturated", 141)
+    sc.sent_bits = True
+    tx = Transmitter(model.DEFAULT_CONFIG, 13001, 0.42, tag=13001 % 64)
+    positions = [tx.next() for _ in range(24)]
+    for p in positions:
+        full_scale(p)
+    positions[13].llrs[100] = -positions[13].llrs[100]
+    start = 64
+    for k, p in enumerate(positions):
+        sc.position(p.llrs, start + 48 * k, p.tag, restart=k == 0, label=p)
+    sc.stop(start + 48 * 23 + 20)
+    sc.run()
+    return sc, positions
+
+
+def saturated():
+    sc, positions = saturated_stream()
+    if sc.block.failures:
+        raise CaseError("saturated: one channel error must not fail the window")
+    expect_sent(sc)
+    expect_decoded(sc, positions[:18])
+    return sc
+
+
 def build_all():
     return [workload(), rollback(), restart(), framing(), core_reset(), axi_reset(),
-            both_resets(), registers(), config(), join(), erasures()]
+            both_resets(), registers(), config(), join(), erasures(), saturated(),
+            clean_stream(1), noisy_stream(1), clean_stream(2), noisy_stream(2)]
 
 
 def main():

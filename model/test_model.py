@@ -372,6 +372,28 @@ class EdgesTest(unittest.TestCase):
             self.assertEqual(sc.block.events["FRAMING_ERRORS"], [start + step * 3 + late], edges)
 
 
+class SaturationTest(unittest.TestCase):
+    def test_one_channel_error_in_a_saturated_stream(self):
+        # Full-scale LLRs hold every posterior at +-63. With messages of
+        # magnitude up to 31 the one wrong sign flips positions 9 and 10.
+        sc, _ = make_cases.saturated_stream()
+        outputs = [o for o in sc.block.outputs if o.entry.label is not None]
+        self.assertEqual(len(outputs), 24)
+        wrong = [(o.entry.index, int((o.data != o.entry.label.info).sum()))
+                 for o in outputs if not o.fail and (o.data != o.entry.label.info).any()]
+        self.assertEqual(wrong, [], "unflagged positions with their wrong bits")
+        self.assertEqual(sc.statistics()["wrong"], 0)
+        flagged = [o.entry.index for o in outputs if o.fail]
+        self.assertEqual(flagged, list(range(19, 24)), "only the positions the last restart stops")
+        self.assertEqual(sc.block.failures, [])
+
+    def test_unflagged_wrong_outputs_are_counted(self):
+        sc, _ = make_cases.saturated_stream()
+        output = sc.output_of(sc.block.outputs[9].entry.label)
+        output.data = 1 - output.data
+        self.assertEqual(sc.statistics()["wrong"], 1)
+
+
 class CaseTest(unittest.TestCase):
     def test_known_bits_of_decoded_positions_are_zero(self):
         sc = make_cases.workload()
