@@ -67,7 +67,8 @@
       "+case=config",
       "+case=join",
       "+case=registers +held_phases +verilator+rand+reset+2 +verilator+seed+3",
-      "+case=erasures"
+      "+case=erasures",
+      "+case=saturated +sent"
     ]
   },
   "spec": "doc/specification.rst",

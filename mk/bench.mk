@@ -33,28 +33,52 @@ $(BENCH_DIR)/obj/bench: $(BENCH_FILES) rtl/files.f $(BENCH_RTL)
 	  $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
+# Runs each line of $(1)/runs.txt on $(1)/obj/bench
+define bench_runs
+@failed=0; total=0; \
+while read -r args; do \
+  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+  log=$(1)/run.$$name.log; \
+  start=$$(date +%s%N); \
+  $(1)/obj/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+  code=$$?; \
+  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
+  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' $$log; then \
+    printf '%-48s pass  %6d ms\n' "$$name" $$ms; \
+  else \
+    printf '%-48s FAIL  %6d ms  (%s)\n' "$$name" $$ms "$$log"; failed=$$((failed + 1)); \
+  fi; \
+  grep '^FIGURE ' $$log | sed 's/^/    /'; \
+done < $(1)/runs.txt; \
+echo "all runs: $$total ms, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
 .PHONY: bench
 bench: $(BENCH_DIR)/obj/bench
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt
-	@failed=0; total=0; \
-	while read -r args; do \
-	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
-	  log=$(BENCH_DIR)/run.$$name.log; \
-	  start=$$(date +%s%N); \
-	  $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
-	  code=$$?; \
-	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
-	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
-	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' $$log; then \
-	    printf '%-48s pass  %6d ms\n' "$$name" $$ms; \
-	  else \
-	    printf '%-48s FAIL  %6d ms  (%s)\n' "$$name" $$ms "$$log"; failed=$$((failed + 1)); \
-	  fi; \
-	  grep '^FIGURE ' $$log | sed 's/^/    /'; \
-	done < $(BENCH_DIR)/runs.txt; \
-	echo "all runs: $$total ms, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call bench_runs,$(BENCH_DIR))
+
+# The bench built at E = 1 and E = 2, each on its own cases. Sign-off builds
+# the top at its default E = 3 only, so these runs are not in design.json.
+BENCH_EDGES := 1 2
+BENCH_RUNS_E1 := +case=e1_clean +sent +figures,+case=e1_noisy +figures
+BENCH_RUNS_E2 := +case=e2_clean +sent +figures,+case=e2_noisy +figures
+BENCH_EDGE_TARGETS := $(addprefix bench-e,$(BENCH_EDGES))
+
+$(BENCH_DIR)_e%/obj/bench: $(BENCH_FILES) rtl/files.f $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)_e$*
+	@echo "building the bench at E = $* in $(BENCH_DIR)_e$*/obj"
+	@verilator $(BENCH_FLAGS) -GE=$* --Mdir $(BENCH_DIR)_e$*/obj --top-module $(BENCH_TOP) -o bench \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)_e$*/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)_e$*/build.log; exit 1; }
+
+.PHONY: $(BENCH_EDGE_TARGETS)
+$(BENCH_EDGE_TARGETS): bench-e%: $(BENCH_DIR)_e%/obj/bench
+	@echo '$(BENCH_RUNS_E$*)' | tr ',' '\n' > $(BENCH_DIR)_e$*/runs.txt
+	$(call bench_runs,$(BENCH_DIR)_e$*)
 
 # Sign-off's mutants 18 and 111 change no output, so only the bound checks
 # can see them. Each is applied to a copy of the RTL, where at least one of

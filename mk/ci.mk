@@ -2,11 +2,11 @@
 # failed, and the last line counts them
 
 CI_THREADS ?= 8
-CI_STEPS = model-test ci-function ci-bench synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
+CI_STEPS = model-test ci-function ci-bench ci-bench-edges synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
   final-floorplan test-floorplan test-tm2-spacing test-netlist-sims test-layout-reports \
   handoff test-handoff
 
-.PHONY: ci ci-function ci-bench ci-early
+.PHONY: ci ci-function ci-bench ci-bench-edges ci-early
 
 # The mutants take about half an hour on their own, so they run in the whole
 # sign-off (make signoff) and not at every landing
@@ -18,6 +18,10 @@ ci-function:
 # the checks must catch. Its three builds run side by side.
 ci-bench:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target bench-mutants
+
+# The bench built at E = 1 and E = 2 on their own cases, side by side
+ci-bench-edges:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench-e1 bench-e2
 
 ci-early: place
 	signoff run signoff/pujili_ldpc.toml --early build/flow/placed.def \

@@ -1,16 +1,19 @@
 // Self-checking testbench of pujili_ldpc, run on one case of tests/cases
-module pujili_ldpc_tb;
+module pujili_ldpc_tb #(
+  parameter int E = 3
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int STIM_DEPTH = 1 << 17;
   localparam int EXPECT_DEPTH = 1 << 17;
+  localparam int SENT_DEPTH = 1 << 14;
   localparam int COUNTERS = 8;
-  localparam int LATENCY = 296;
+  localparam int INFO_BITS = 144;
+  localparam int CADENCE = INFO_BITS / E;
+  localparam int LATENCY = 6 * CADENCE + 8;
   localparam int POSITION_BEATS = 24;
   localparam int OUTPUT_BEATS = 9;
-  localparam int CADENCE = 48;
-  localparam int INFO_BITS = 144;
   localparam int START_RESET_CYCLES = 16;
   localparam int REPORT_LIMIT = 8;
 
@@ -68,7 +71,9 @@ module pujili_ldpc_tb;
   wire  [31:0] s_axi_rdata;
   wire  [1:0]  s_axi_rresp;
 
-  pujili_ldpc dut (
+  pujili_ldpc #(
+    .E (E)
+  ) dut (
     .core_clk      (core_clk),
     .axi_clk       (axi_clk),
     .core_rst_n    (core_rst_n),
@@ -112,11 +117,14 @@ module pujili_ldpc_tb;
   string case_name;
   bit    figures;
   bit    held_phases;
+  bit    check_sent;
 
   // Case files
   logic [127:0] stim [STIM_DEPTH];
   logic [63:0]  expected [EXPECT_DEPTH];
   logic [32:0]  counts [COUNTERS + 1];
+  logic [175:0] sent [SENT_DEPTH];
+  int           sent_count;
 
   // Schedule by core edge
   int            end_edge;
@@ -157,12 +165,15 @@ module pujili_ldpc_tb;
   logic [5:0]    seen_tag [];
   bit            seen_fail [];
   bit            seen_head_nonzero [];
+  logic [15:0]   seen_data [];
 
   // Error tally
   int errors;
   int output_errors;
   int axi_errors;
   int stream_errors;
+  int sent_errors;
+  int sent_compared;
   int beats_compared;
   int transfers_checked;
 
@@ -268,8 +279,36 @@ module pujili_ldpc_tb;
     if (!counts[COUNTERS][32])
       fail_now("counts.hex has more than eight words");
 
+    if (check_sent)
+      load_sent({folder, "sent.hex"});
+
     build_schedule(stim_count, expect_count);
-    $display("case %s: %0d events, %0d output beats, end at edge %0d", case_name, stim_count, expect_count, end_edge);
+    $display("case %s at E = %0d: %0d events, %0d output beats, end at edge %0d", case_name, E, stim_count,
+             expect_count, end_edge);
+  endfunction
+
+  // sent.hex ends with an all-ones line and lists at least one position
+  function automatic void load_sent(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail_now({path, " is missing, and +sent asks for it"});
+    $fclose(handle);
+    foreach (sent[i]) sent[i] = '0;
+    $readmemh(path, sent);
+    sent_count = -1;
+    for (int i = 0; i < SENT_DEPTH; i++) begin
+      if (&sent[i]) begin
+        sent_count = i;
+        break;
+      end
+      if (i > 0 && sent[i][175:144] <= sent[i - 1][175:144])
+        fail_now($sformatf("sent.hex line %0d is not after the line before: file truncated or malformed", i + 1));
+    end
+    if (sent_count < 0)
+      fail_now("sent.hex has no end line");
+    if (sent_count == 0)
+      fail_now("sent.hex lists no position");
   endfunction
 
   function automatic void build_schedule(int stim_count, int expect_count);
@@ -313,6 +352,7 @@ module pujili_ldpc_tb;
     seen_tag = new[size];
     seen_fail = new[size];
     seen_head_nonzero = new[size];
+    seen_data = new[size];
     for (int e = 0; e < size; e++) begin
       beat_at[e] = 1'b0;
       beat_word[e] = '0;
@@ -339,6 +379,7 @@ module pujili_ldpc_tb;
       seen_tag[e] = '0;
       seen_fail[e] = 1'b0;
       seen_head_nonzero[e] = 1'b0;
+      seen_data[e] = '0;
     end
 
     // Stimulus events
@@ -636,6 +677,7 @@ module pujili_ldpc_tb;
   task automatic check_output(int e);
     logic [23:0] actual;
     actual = {dec_tag, dec_fail, dec_start, dec_data};
+    seen_data[e] = dec_data;
 
     // Against the model
     if (out_at[e]) begin
@@ -841,6 +883,30 @@ module pujili_ldpc_tb;
     end
   endfunction
 
+  // Every position that leaves without dec_fail carries the bits sent
+  function automatic void check_sent_bits();
+    sent_compared = 0;
+    for (int i = 0; i < sent_count; i++) begin
+      int           at;
+      logic [143:0] bits;
+      logic [143:0] received;
+      at = int'(sent[i][175:144]);
+      bits = sent[i][143:0];
+      if (!started_at(at) || at + OUTPUT_BEATS > seen_data.size()) begin
+        report(sent_errors, $sformatf("sent position %0d: no dec_start at edge %0d", i, at));
+        continue;
+      end
+      if (seen_fail[at])
+        continue;
+      for (int k = 0; k < OUTPUT_BEATS; k++)
+        received[16 * k +: 16] = seen_data[at + k];
+      sent_compared++;
+      if (received !== bits)
+        report(sent_errors, $sformatf("position sent from edge %0d without dec_fail: %0d of %0d bits differ from those sent",
+               at, $countones(received ^ bits), INFO_BITS));
+    end
+  endfunction
+
   // Throughput from the first to the last position sent
   function automatic void print_figures();
     int first;
@@ -889,6 +955,9 @@ module pujili_ldpc_tb;
     output_errors = 0;
     axi_errors = 0;
     stream_errors = 0;
+    sent_errors = 0;
+    sent_compared = 0;
+    sent_count = 0;
     beats_compared = 0;
     transfers_checked = 0;
     beats_left = 0;
@@ -907,6 +976,7 @@ module pujili_ldpc_tb;
     drive_ns = period_ns * 0.15;
     figures = $test$plusargs("figures");
     held_phases = $test$plusargs("held_phases");
+    check_sent = $test$plusargs("sent");
     if (!$value$plusargs("case=%s", case_name))
       fail_now("no +case=NAME given");
     load_case();
@@ -932,11 +1002,18 @@ module pujili_ldpc_tb;
     end
 
     check_positions();
+    if (check_sent) begin
+      check_sent_bits();
+      if (sent_compared == 0)
+        report(sent_errors, "no position left without dec_fail to compare with the bits sent");
+      $display("%0d positions without dec_fail compared with the bits sent", sent_compared);
+    end
     if (figures)
       print_figures();
     $display("%0d output beats and %0d AXI transfers compared, %0d positions checked for latency",
              beats_compared, transfers_checked, positions_checked);
-    $display("errors: %0d output, %0d AXI, %0d stream", output_errors, axi_errors, stream_errors);
+    $display("errors: %0d output, %0d AXI, %0d stream, %0d sent", output_errors, axi_errors, stream_errors,
+             sent_errors);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
