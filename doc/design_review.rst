@@ -130,3 +130,94 @@ C6   low      Padding of two sites around 5,687 tree      Tried at 2 and 4 sites
               moves cells up to 24 um, with no bound.     not used.
 ==== ======== =========================================== ============================================ ==============================
 
+
+Fourth review: message range and resets
+---------------------------------------
+
+Three faults of the built design led to a change of the number formats
+and of the reset scheme: saturated posteriors that lost the evidence of
+messages up to 31 (D1), and reset assertion that reached the other
+domain and the ports between clock edges (D2, D3). The plan of the change
+was reviewed in the same way before it was built. The review worked the
+saturated stream of D1 and Gaussian channels through the reference model
+at both message limits, and every reset against every AXI phase, edge by
+edge, with the port enable, the configuration copy and a counter clear.
+
+==== ======== =========================================== ============================================ ==============================
+id   severity failing case                                fix                                          covered by
+==== ======== =========================================== ============================================ ==============================
+D1   high     A clean stream at LLR +-15 with one wrong   Check messages are held to magnitude 15, so  bench ``saturated``, which
+              LLR in position 13 (block column 1 to 3):   a written posterior is within +-60 and the   checks every unflagged output
+              positions 9 and 10 left with all 144 bits   layered update is exact. A wider posterior   against the bits sent; the
+              complemented and no ``dec_fail``, because   (8 bits, messages to 31) was not taken: it   model's test of the same
+              ``P`` saturated at 63 below the sum of its  widens every window flop, read port and      stream
+              messages, and a fully complemented position shifter, the block's wire-bound fabric.
+              meets every check row.
+D2   high     ``core_rst_n`` alone, falling 3 ns before   Each pin reaches only a synchronizer's first ``make reset-edges``, bench
+              an ``axi_clk`` edge, dropped the readies at stage, so assertion passes two stages as     ``core_reset``,
+              once: a master could count AW and W as      release does. The core's request closes the  ``both_resets``
+              taken and wait for a BVALID that never      ports before the core's flops enter reset
+              came. Counters, ``APPLIED_*`` and the       two edges later. Flops at a port or read by
+              ``dec_*`` flops were cleared between edges  the other domain take their reset
+              into ``axi_clk`` flops and the deframer.    synchronously. The false path from the
+                                                          resets to the outputs is gone.
+D3   high     ``axi_rst_n`` alone, 0.1 ns before the copy As D2: the registers and the clear pulse     ``make reset-edges``, bench
+              edge of a commit, reached the 74            change only at ``axi_clk`` edges, and the    ``axi_reset``, ``both_resets``
+              applied-copy flops inside their setup       copy takes the old or the new set whole.
+              window, and a ``CLEAR`` could clear part of
+              a count.
+V1   medium   ``axi_rst_n`` alone: the readies were still The readies are also held low by the AXI     ``make reset-edges``, AXI
+              high at the edge where the slave's flops    synchronizer's output, one edge before the   reset during a write
+              load their reset values, so a handshake     slave's flops clear.
+              there was taken and then dropped.
+V2   medium   A core reset reaching the core at a         The restart indication is forced low while   bench ``both_resets``,
+              restart's copy edge or at the flag clear    the core reset is active, so a copy that the ``config``
+              after it cleared a pending commit that the  reset undoes leaves the flag set. The
+              reset then undid, and the ``CLEAR`` and     interface's cases for a reset at the copy
+              ``axi_rst_n`` cases of the interface no     and after a ``CLEAR`` are restated. A core
+              longer held.                                reset that comes later restores the
+                                                          defaults, as at any time.
+V3   low      Adding the new stages to the minimum reset  The length stays four ``axi_clk`` cycles,    specification, Resets (table
+              length overstated it, since the bound comes derived edge by edge.                        of the length)
+              from what the port enable samples.
+V4   low      The reset term in the D logic of            None in the RTL. Synthesis gives the counter whole run, setup slack
+              ``s_axi_rdata`` lengthens the worst         path +0.24 ns (was +0.57), and the slack
+              ``axi_clk`` path, a counter read.           check covers it.
+V5   low      ``s_axi_rdata`` takes next values of        The counters' and ``IN_STREAM``'s next       ``make reset-edges``, whole
+              counters and ``IN_STREAM`` whose inputs are values are forced to 0 by the synchronized   run, setup slack
+              cleared asynchronously, so a read at the    core reset, a timed path.
+              reset edge went through clear pins.
+V6   low      With no asynchronous path left, outputs are The specification and the integration notes  ``make reset-sim`` on the
+              unknown until the reset has passed the      require running clocks during reset and give layout's netlist
+              stages, and there is no reset while the     the edges at which each output is defined.
+              clocks are stopped.
+V7   low      The plan gave ``Q`` a range of +-78, but it Corrected in the specification. ``Q`` keeps  specification, Quantization
+              is +-63, and +-45 on written edges.         8 bits.
+V8   low      The plan left the message word's bit map    m1 at 3:0, m2 at 7:4, index at 11:8, signs   every bench run
+              open.                                       at 23:12. The valid bits stay in flops.
+V9   low      Full-scale LLRs with many wrong signs: in   None. Gaussian channels give the same        bench ``erasures`` (against
+              bench ``erasures`` position 39 now leaves   decisions at both limits (table below), and  the model), README, what is
+              without ``dec_fail`` with 2 wrong bits, and the wider posterior was rejected (D1).       open
+              with 2% of signs wrong the review saw 3 of  Listed as a weakness.
+              510 positions wrong and unflagged, against
+              none with an 8-bit posterior.
+==== ======== =========================================== ============================================ ==============================
+
+The reference model at both limits, offset 1 unless named, one wrong LLR
+in position 13 of 60 random streams, and Gaussian channels of 408
+positions (a script on the model at commit fa1947a, not kept):
+
+=============================== ================== ==================
+input                           limit 31           limit 15
+=============================== ================== ==================
+LLR +-15, offsets 0, 1 and 2    60 of 60 streams   0 of 60 at each
+                                with wrong         offset
+                                unflagged outputs
+                                at each offset
+magnitudes 8 to 15              3 of 60            0 of 60
+sigma 0.50                      0 flagged, 0 wrong same
+sigma 0.54                      53 flagged, 1      same
+                                wrong unflagged
+sigma 0.58                      272 flagged, 3     same
+                                wrong unflagged
+=============================== ================== ==================

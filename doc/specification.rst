@@ -78,7 +78,7 @@ quantity            format
 channel LLR         5-bit two's complement; -16 is read as -15.
                     Positive means bit 0 is more likely.
 posterior ``P``     7-bit two's complement, saturating at -63 and +63
-extrinsic ``Q``     8-bit, ``Q = P - R_old``, never saturated (range +-78)
+extrinsic ``Q``     8-bit, ``Q = P - R_old``, never saturated (range +-63)
 check message ``R`` sign and 4-bit magnitude (-15 to +15)
 offset              2 bits, 0 to 3, reset value 1
 hard decision       1 where ``P < 0``, else 0
@@ -88,8 +88,10 @@ The message range is chosen to fit the posterior. Every bit has column
 weight 3, so a written posterior is its channel value plus at most three
 messages and stays within +-60 (15 + 3 x 15). The saturation at +-63 is
 therefore never reached on a write, and ``Q = P - R_old`` takes out
-exactly the message that ``P`` holds. Only the values that are never
-written sit at +63 (known bits and slots that are not live).
+exactly the message that ``P`` holds. On a written edge ``Q`` is the
+channel value plus the other two messages, within +-45. Only the values
+that are never written sit at +63 (known bits and slots that are not
+live), and there ``Q = P``.
 
 Decoding
 --------
