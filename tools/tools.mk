@@ -37,6 +37,10 @@ PNR_TRUNK_REROUTE_SCRIPT = tools/trunk_reroute.tcl
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# RTL with the kit's models of the macros, whose timing checks are off, since
+# zero-delay RTL drives their pins at the clock edge: $(call simulate_rtl,FILE_LIST,TOP,SEED)
+simulate_rtl = $(call simulate,$(1),$(2),$(3)) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
 # Gate-level netlist from X, cells without timing: $(call simulate_netlist,FILE_LIST,TOP,SEED,PLUSARGS)
 simulate_netlist = $(call simulate,$(1),$(2),$(3)) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4)
 
