@@ -6,4 +6,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: cases model-test bench bench-mutants synth equiv floorplan place check-floorplan signoff"
+	@echo "targets: cases model-test bench bench-mutants reset-edges synth equiv floorplan place check-floorplan signoff"

@@ -2,7 +2,7 @@
 # failed, and the last line counts them
 
 CI_THREADS ?= 8
-CI_STEPS = model-test ci-function ci-bench synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
+CI_STEPS = model-test ci-function ci-bench reset-edges synth equiv test-gate-copies final equiv-final ci-early check-floorplan \
   final-floorplan test-floorplan test-tm2-spacing test-netlist-sims test-layout-reports \
   handoff test-handoff
 
