@@ -21,6 +21,7 @@ module reset_edges_tb;
   localparam int COUNTERS = 8;
   localparam int REPORT_LIMIT = 4;
   localparam int FIRST_BEAT_EDGE = 5;
+  localparam int COUNTED_POSITIONS = 16;
   localparam real WATCHDOG_NS = 20000.0;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -727,6 +728,8 @@ module reset_edges_tb;
     core_reset_in_read();
     axi_reset_at_copy(0, 0);
     axi_reset_at_copy(1, 1);
+    repeat (COUNTED_POSITIONS * CADENCE)
+      @(posedge core_clk);
     axi_reset_at_clear();
     core_reset_in_output();
     both_resets(1'b1);
