@@ -26,9 +26,7 @@ module reset_edges_tb;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
-  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] OFFSET_ADDRESS = 12'h00C;
-  localparam logic [11:0] SHIFT_ADDRESS = 12'h010;
   localparam logic [11:0] APPLIED_ADDRESS = 12'h020;
   localparam logic [11:0] COUNTER_ADDRESS = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h4C44_5043;
@@ -158,7 +156,6 @@ module reset_edges_tb;
   int writes_open = 0;
   realtime write_take_time;
   int write_take_resets;
-  int write_take_edge;
   event write_taken;
   int reads_open = 0;
   bit read_counted;
@@ -204,7 +201,6 @@ module reset_edges_tb;
       writes_open++;
       write_take_time = $realtime;
       write_take_resets = axi_resets;
-      write_take_edge = release_edges;
       ->write_taken;
     end
     if (view_bvalid && s_axi_bready) begin
