@@ -71,7 +71,7 @@ BENCH_EDGE_TARGETS := $(addprefix bench-e,$(BENCH_EDGES))
 $(BENCH_DIR)_e%/obj/bench: $(BENCH_FILES) rtl/files.f $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)_e$*
 	@echo "building the bench at E = $* in $(BENCH_DIR)_e$*/obj"
-	@verilator $(BENCH_FLAGS) -GE=$* --Mdir $(BENCH_DIR)_e$*/obj --top-module $(BENCH_TOP) -o bench \
+	@verilator $(BENCH_FLAGS) -GE=$* +define+BENCH_SETS_E --Mdir $(BENCH_DIR)_e$*/obj --top-module $(BENCH_TOP) -o bench \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)_e$*/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)_e$*/build.log; exit 1; }
 

@@ -72,9 +72,15 @@ module pujili_ldpc_tb #(
   wire  [31:0] s_axi_rdata;
   wire  [1:0]  s_axi_rresp;
 
+  // The netlists that sign-off simulates have no parameter, so E reaches
+  // the block only in the RTL builds at E = 1 and E = 2.
+`ifdef BENCH_SETS_E
   pujili_ldpc #(
     .E (E)
   ) dut (
+`else
+  pujili_ldpc dut (
+`endif
     .core_clk      (core_clk),
     .axi_clk       (axi_clk),
     .core_rst_n    (core_rst_n),
