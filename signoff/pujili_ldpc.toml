@@ -36,7 +36,7 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage"]
 stages = 2
 modes = ["func"]
 reason = "asynchronous reset pin, sampled at the first stage's D input; assertion and release both take two core_clk edges"
@@ -44,16 +44,16 @@ reason = "asynchronous reset pin, sampled at the first stage's D input; assertio
 [[crossing]]
 scheme = "synchroniser"
 from = ["axi_rst_n"]
-to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
+to = ["u_axi_reset.first_stage"]
 stages = 2
 modes = ["func"]
 reason = "asynchronous reset pin, sampled at the first stage's D input; assertion and release both take two axi_clk edges"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "test_mode hands the raw resets to every flop, and the tester holds them still while it shifts"
+reason = "test_mode hands the raw core reset to the clear pins of the core's flops, and the tester holds it still while it shifts; the AXI flops take their reset in their D logic, which the scan muxes leave out while shifting, so axi_rst_n reaches no flop there"
 
 # Ports that the interface specification leaves unused or fixed
 [[allow]]
