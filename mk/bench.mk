@@ -80,16 +80,16 @@ $(BENCH_EDGE_TARGETS): bench-e%: $(BENCH_DIR)_e%/obj/bench
 	@echo '$(BENCH_RUNS_E$*)' | tr ',' '\n' > $(BENCH_DIR)_e$*/runs.txt
 	$(call bench_runs,$(BENCH_DIR)_e$*)
 
-# Sign-off's mutants 18 and 111 change no output, so only the bound checks
+# Sign-off's mutants 19 and 108 change no output, so only the bound checks
 # can see them. Each is applied to a copy of the RTL, where at least one of
 # the runs that reach it must fail with its check's message, after the intact
 # RTL has passed every run (bench).
 MUTANTS_DIR := build/bench_mutants
-MUTANTS := 18 111
-MUTANT_18_RUNS := restart join
-MUTANT_18_MESSAGE := forced read of port
-MUTANT_111_RUNS := axi_reset both_resets config erasures join
-MUTANT_111_MESSAGE := written back in a write-hold cycle
+MUTANTS := 19 108
+MUTANT_19_RUNS := restart join
+MUTANT_19_MESSAGE := forced read of port
+MUTANT_108_RUNS := axi_reset both_resets config erasures join
+MUTANT_108_MESSAGE := written back in a write-hold cycle
 MUTANT_RUN_SECONDS := 60
 MUTANT_TARGETS := $(addprefix bench-mutant-,$(MUTANTS))
 

@@ -14,7 +14,7 @@ ci-function:
 	signoff run signoff/pujili_ldpc.toml --only lock,design,bench,coverage \
 	  --out build/signoff_ci_function -j $(CI_THREADS)
 
-# The bench with its bound checks, then sign-off's mutants 18 and 111 that
+# The bench with its bound checks, then sign-off's mutants 19 and 108 that
 # the checks must catch. Its three builds run side by side.
 ci-bench:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target bench-mutants

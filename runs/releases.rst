@@ -76,3 +76,33 @@ whole run                               a39f189           c08ea2a
 release run                             passed            passed
 ======================================= ================= =================
 
+
+route_11, main after route_10
+-----------------------------
+
+From commit 5cb1c89 on, each SRAM read port has a clock subtree of its own
+that holds the macro's clock pin and the registers that capture its data,
+and the trunk ECO's rerouting rounds also route again a trunk that lies in
+the way of a stack (runs/route_11_clock_structure.rst; the third review in
+doc/design_review.rst). ``make signoff`` from a clean clone of commit
+40a818e ended in **SIGNOFF PASS** (30 checks passed, 4 not applicable),
+and the project's own checks passed but for the trunk report, which lists
+512 exceptions (runs/route_11_signoff.rst). route_11 had no release run:
+its RTL has the faults that route_12's RTL mends (fourth review in
+doc/design_review.rst), and main moved on to route_12.
+
+======================================= =================
+figure (own where so marked)            route_11
+======================================= =================
+setup, slow corner (sign-off)           +0.067 ns
+hold, worst (sign-off)                  +0.107 ns
+clock skew over all sinks (own)         0.582 ns
+clock skew (sign-off's figure)          0.501 ns
+insertion, clock slew (own)             2.417, 0.332 ns
+end-of-life setup, hold (own)           +0.066, +0.107 ns
+trunk exceptions (own)                  512
+(layer, width, spacing)                 347, 142, 87
+static IR drop, power                   0.27%, 453.8 mW
+whole run                               40a818e
+release run                             not run
+======================================= =================

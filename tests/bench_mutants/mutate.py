@@ -3,8 +3,8 @@
 
     mutate.py NUMBER RTL_DIR OUT_DIR
 
-18: bit 3 of the forced value in lane 19, port 2 is stuck at 0.
-111: write_hold no longer stops a write-back of slot column 26.
+19: bit 3 of the forced value in lane 19, port 2 is stuck at 0.
+108: write_hold no longer stops a write-back of slot column 26.
 
 Each edit must match exactly once, so a changed RTL line fails here instead
 of leaving the copy intact.
@@ -15,7 +15,7 @@ from pathlib import Path
 
 # file, text, replacement
 EDITS = {
-    "18": [
+    "19": [
         ("ldpc_check_lane.sv",
          "  parameter int E = 3\n) (",
          "  parameter int E = 3,\n  parameter int ROW = 0\n) ("),
@@ -29,7 +29,7 @@ EDITS = {
          "      .E (E)\n    ) u_lane (",
          "      .E (E),\n      .ROW (row)\n    ) u_lane ("),
     ],
-    "111": [
+    "108": [
         ("ldpc_posterior_window.sv",
          "assign column_enable = load_hit || (write_hit && !write_hold);",
          "assign column_enable = load_hit || (write_hit && (slot_column == 26 || !write_hold));"),
