@@ -68,8 +68,7 @@
       "+case=config",
       "+case=join",
       "+case=registers +held_phases +verilator+rand+reset+2 +verilator+seed+3",
-      "+case=erasures",
-      "+case=saturated +sent"
+      "+case=erasures"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,9 +56,14 @@ echo "all runs: $$total ms, $$failed failed"; \
 endef
 
 .PHONY: bench
+# Sign-off takes at most 12 runs from design.json, so the saturated stream
+# runs in this bench only
+BENCH_OWN_RUNS := +case=saturated +sent
+
 bench: $(BENCH_DIR)/obj/bench
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt
+	@echo '$(BENCH_OWN_RUNS)' >> $(BENCH_DIR)/runs.txt
 	$(call bench_runs,$(BENCH_DIR))
 
 # The bench built at E = 1 and E = 2, each on its own cases. Sign-off builds
