@@ -60,5 +60,5 @@ test-netlist-sims: scan-shift-sim reset-sim
 	@python3 tests/netlist_sims/break_reset.py $(LAYOUT_NETLIST) $(BROKEN_DIR)/reset.v
 	@$(call expect_failure,reset on a register without reset,\
 	  { $(call netlist_sim,$(BROKEN_DIR)/reset,$(BROKEN_DIR)/reset.v,tb/reset_x_tb.sv,reset_x_tb,RESET X PASS); },\
-	  $(BROKEN_DIR)/reset.log,s_axi_awready is X)
+	  $(BROKEN_DIR)/reset.log,dec_valid is X)
 	@echo "netlist sims: every check failed on its broken netlist"

@@ -4,9 +4,10 @@
     break_reset.py GOOD.v BAD.v [REGISTER]
 
 The register's RESET_B goes to a new tie-high cell. The default register,
-the AXI slave's held write address, keeps its own value while the bus is
-idle, so it stays unknown in a four-state simulation and s_axi_awready
-with it.
+bit 0 of the output formatter's queue count, keeps its own value while no
+step starts, so it stays unknown in a four-state simulation and dec_valid
+with it. The AXI slave's flops take their reset in their D logic and have
+no RESET_B to cut.
 """
 import re
 import sys
@@ -18,7 +19,7 @@ TIE_NET = "reset_removed_high"
 
 def main():
     good, bad = sys.argv[1:3]
-    register = sys.argv[3] if len(sys.argv) > 3 else "u_axi_regs.address_held"
+    register = sys.argv[3] if len(sys.argv) > 3 else "u_output_formatter.queue_count[0]"
     netlist = Netlist(good)
     flops = [name for name in netlist.scan_flops
              if name.split("$")[0] == register and "RESET_B" in netlist.cells[name][1]]
