@@ -5,8 +5,8 @@ import sys
 
 FAULTS = {
     # fault: (what is changed, pattern, replacement, line by line)
-    'budget': ('the LLR input budget raised from 2.6 to 4.0 ns',
-               r'^(port llr_\S+ input core_clk) 2\.6 ', r'\1 4.0 ', True),
+    'budget': ('the LLR input budget raised from 2.6 to 5.0 ns',
+               r'^(port llr_\S+ input core_clk) 2\.6 ', r'\1 5.0 ', True),
     'pin-shift': ('dec_valid moved 1 um south in the layout',
                   r'^(dec_valid SIGNAL OUTPUT \S+) (\S+) (\S+) (\S+) (\S+)$', None, True),
     'lef-pin': ('dec_valid moved 10 um into the die in the abstract',
@@ -14,7 +14,7 @@ FAULTS = {
     'model-pin': ('dec_valid renamed in the model',
                   r'pin\("dec_valid"\)', 'pin("dec_valid_spare")', False),
     'reason': ('the reason above the hold false path removed',
-               r'^# The asynchronous resets have no clock to hold against\.\n', '', False),
+               r'^# The raw resets have no clock to hold against\.\n', '', False),
     'reference': ('reference pins renamed',
                   r'/CLK\}', '/CLK_missing}', False),
 }
