@@ -25,15 +25,15 @@ agree between them. Where route_09's figures differ from route_06's, they
 stand beside them, and route_09's are the ones that hold for the views
 handed over.
 
-The flow of main from commit 5cb1c89 on makes route_11, in which each
-SRAM read port has a clock subtree of its own with its capture registers
-and the trunk ECO also routes again the trunks in the way of a stack
-(runs/route_11_clock_structure.rst). Its views are in views/ from commit
-40a818e on. Its whole run, from a clean checkout of commit 40a818e, ended
-in SIGNOFF PASS with 512 trunk exceptions (runs/route_11_signoff.rst); it
-has had no release run, and its figures are not in this note. route_10,
-the layout of commit c08ea2a with 837 trunk exceptions, passed its whole
-run and a release run (runs/route_10_release.rst).
+Main's RTL mends three faults of release 1.1 and gives the stream side
+its parameter E (doc/design_review.rst, fourth review), and main's flow
+makes route_12 from it, with the outline, pins, floorplan, power grid and
+clock structure of route_11 (runs/route_11_clock_structure.rst). Its views
+are in views/ from commit 31ab6e9 on, and its whole run, from a clean
+checkout of commit a9ab4f6, is recorded in runs/route_12_signoff.rst. It
+has had no release run. The Resets section below describes main's reset
+scheme, which release 1.1 does not have: for release 1.1, read the notes
+of commit 9ce9ef6. Elsewhere the figures are release 1.1's.
 
 Outline and placement
 ---------------------
