@@ -699,34 +699,34 @@ BIST and bit-mask pins are tied off, A_DLY and B_DLY are tied to 1.
 Size
 ----
 
-The planned size is the synthesized cell count at E = 3: 189,115
+The planned size is the synthesized cell count at E = 3: 177,868
 standard cells, as sign-off's size check counted them in the whole run of
-commit d404b16 (runs/route_04_signoff.rst). Synthesis reports 189,130,
+commit a9ab4f6 (runs/route_12_signoff.rst). Synthesis reports 177,883,
 which includes the 15 SRAMs. The first synthesis record (runs/synth.rst)
 gives the split by unit against the first budgets, and the synthesis of
-the whole run gives the same split for the frozen netlist:
+the whole run gives the same split for the current netlist:
 
 =============================== ======= ========= ========= ======
 unit (E = 3)                    budget  first     whole run flops
                                         synthesis
 =============================== ======= ========= ========= ======
-posterior window and read ports 38,000  55,800    57,702    10,752
-lanes and rotators (engine)     33,000  82,778    89,674    9,648
-message ring interface          6,000   5,034     5,047     3,344
-stream side and control         15,000  36,143    36,707    5,014
-total                           92,000  179,755   189,130   28,758
+posterior window and read ports 38,000  55,800    57,085    10,752
+lanes and rotators (engine)     33,000  82,778    79,336    9,168
+message ring interface          6,000   5,034     4,714     3,104
+stream side and control         15,000  36,143    36,748    5,015
+total                           92,000  179,755   177,883   28,039
 SRAMs                                             -15
-planned size                                      189,115
+planned size                                      177,868
 =============================== ======= ========= ========= ======
 
-The stream side and control row holds the input formatter (15,581 cells
-in the whole run), failure and rollback (11,578), the top-level glue
-(2,849), the output formatter (2,243), the sequencer (1,471), the event
-counters (1,422), the AXI registers (1,070) and the channel ring (493).
-From the first synthesis to the frozen netlist the count grew by 9,375
-cells, mostly in the lanes, where the write stage now registers the
-magnitude and sign of R_new a cycle early, and in the window and the
-sequencer, which keep the read select in eight copies.
+The stream side and control row holds the input formatter (15,522 cells
+in the whole run), failure and rollback (11,592), the top-level glue
+(2,854), the output formatter (2,301), the sequencer (1,520), the event
+counters (1,427), the AXI registers (1,039) and the channel ring (493).
+Against the first synthesis, the lanes register the magnitude and sign of
+R_new a cycle early, and the window and the sequencer keep the read
+select in eight copies, which added cells, while the 4-bit message
+magnitude (Quantization) made the lanes and the message ring smaller.
 
 The budgets counted about one cell for each 4:1 selection. Synthesis
 builds the 32:1 read ports, the window's write multiplexers and the
@@ -757,11 +757,12 @@ is not the planned size.
 Floorplan
 ---------
 
-The RTL is frozen at commit 5c28ca1 (edge and reach tables built at
-elaboration). From there on, an RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit.
+The RTL was frozen at commit 5c28ca1 (edge and reach tables built at
+elaboration). From there on, every RTL change gives its reason, a report,
+a review finding or a failing test, in its commit.
 
-The outline follows from the frozen netlist. After scan replacement its
+The outline follows from the netlist frozen then, and the locked limits
+keep it. After scan replacement its
 cells and the 15 SRAMs cover 4,902,656 um2 (the floorplan step of the
 layout flow). Of that, the SRAMs are 1,434,740 um2 (12 x 702.83 x 136.97
 plus 3 x 784.48 x 118.78) and the standard cells 3,467,916 um2. At 56%
@@ -784,8 +785,8 @@ to the south and 10.62 um to the north, the die is
 
 with the long side west to east. Placement, timing repair and the clock
 tree then add buffers, so the cells and SRAMs of the final layout cover
-63.2% of the core, that is about 0.64 mm2 more (final floorplan check of
-the whole run of commit d404b16).
+60.8% of the core (final floorplan check of the whole run of commit
+a9ab4f6).
 
 Metal5 runs west to east and is the only signal layer over an SRAM, so no
 signal crosses a row of SRAMs from north to south. The macros therefore

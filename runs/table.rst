@@ -93,6 +93,8 @@ route_11 trunk rip      full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a  
 route_11 keep-outs      full, 189k  3772.8x2358 GDS       +0.08   n/r      n/a     n/a      n/a      n/a      n/a
 route_11 first only     full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      n/a      n/a      n/a
 route_11 40a818e run    full, 189k  3772.8x2358 GDS       +0.09   n/r      n/a     n/a      +0.067   0.00     +0.107
+route_12 flow build     full, 178k  3772.8x2358 GDS       +0.12   0.00     n/a     n/a      +0.100   0.00     n/a
+route_12 a9ab4f6 run    full, 178k  3772.8x2358 GDS       +0.12   0.00     n/a     n/a      +0.100   0.00     +0.168
 ======================= =========== =========== ========= ======= ======== ======= ======== ======== ======== ========
 
 Routing and area
@@ -150,4 +152,6 @@ route_11 trunk rip      9,710     0 router     n/r         rounds take up trunks
 route_11 keep-outs      9,710     0 router     n/r         grid keep-outs 0.32 um, 603 exceptions (5 by the grid), skew 0.621 ns, rejected
 route_11 first only     n/r       0 router     n/r         keep-outs in the first routing only, 521 exceptions, skew 0.610 ns, rejected
 route_11 40a818e run    9,710     0 sign-off   63.9%       whole run of 40a818e, SIGNOFF PASS, own checks fail on the trunk report (512), skew 0.582 ns on sign-off's extraction
+route_12 flow build     779       0 router     60.8%       new RTL (message range, resets, E), route_11's flow; sign-off's checks alone: gatesim and crossings failed, mended; 443 exceptions, skew 0.591 ns
+route_12 a9ab4f6 run    779       0 sign-off   60.8%       whole run of a9ab4f6, SIGNOFF PASS, own checks fail on the trunk report (443), skew 0.591 ns on sign-off's extraction
 ======================= ========= ============ =========== ===================================================
